@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who worked concrete
+cases through it. A second reading of the plan and the requirements added the cases DR-18 to DR-23.
+Each row gives the failing case, its severity, the fix, and the test or run that covers it. Runs
+named in the last column are runs of the testbench (``+test=NAME``) unless they name a script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With ``pth_valid`` always high, list k+2 arrives while the memory of list k-1 still waits for
+       the fit of symbol k, and overwrites it or meets the fitter on the single-port macro.
+     - serious
+     - A list is written only into a free list memory, and ``pth_ready`` is low otherwise. The
+       memory of list k-1 is freed when the fit of symbol k is done. After reset one empty memory
+       stands as list -1.
+     - workload
+   * - DR-2
+     - A 200-entry list reuses the memory of a 256-entry list, so entries 200 to 255 keep an old
+       flag and track 220 is fitted against a gain two symbols old. After power-up the flags are
+       unknown.
+     - serious
+     - Each list memory has a valid bit and a length in registers that the core reset clears. Entry
+       i is present only below the length of a valid list. The memory word has no flag.
+     - lists
+   * - DR-3
+     - The tap time was taken at the window sample. For delay 1000, group 200 and lane 0, t came out
+       as 3296 instead of -3896, so the interference of that path was added instead of removed.
+     - serious
+     - t is the offset of the output sample n0 + lane, a constant of the lane for the whole group.
+     - regenerator unit test (delays 0 to 8191), workload
+   * - DR-4
+     - Two configuration writes in one symbol are lost or split, and after a core reset alone the core
+       runs on reset values while the registers read back the programmed set.
+     - serious
+     - A set is sent by an apply, copied into a pending register within a few cycles and taken at
+       the next symbol start. After either reset the whole set is sent again, with PENDING in STATUS.
+     - config, core_reset, fab_reset
+   * - DR-5
+     - A stream that ends leaves its last symbol waiting for a list that never comes, and an empty
+       list cannot be sent.
+     - serious
+     - A flush command ends the stream, so the last symbol is fitted backwards and leaves. A symbol
+       with no tracked path is sent as one entry of zero gain.
+     - flush
+   * - DR-6
+     - After a core reset in mid-symbol the sources keep their place and every later symbol can be
+       paired with the wrong list. A late ``smp_last`` wraps the slot address and overwrites sample 0.
+     - serious
+     - A list is accepted only after the first sample of its symbol, and a symbol only once the
+       previous list is complete. Samples are dropped up to the first ``smp_last`` after the reset.
+       An early or missing ``smp_last`` drops the symbol and resynchronizes.
+     - core_reset, framing
+   * - DR-7
+     - An AHB write in the first cycle after ``rst_fab_n`` is lost with an OKAY response while the
+       register file is still held by a two-stage release.
+     - serious
+     - ``rst_fab_n`` is the fabric's HRESETn, released on a ``ck_fab`` edge. The register file
+       times it as an input, and only its copy into the core is synchronized.
+     - fab_reset
+   * - DR-8
+     - With either per-mode constraints file the layout flow cannot time the scan hops, so shift-mode
+       hold misses appear only at sign-off.
+     - serious
+     - The flow reads one file with both clocks and ``scan_en`` free. The per-mode files serve
+       sign-off.
+     - sign-off hold in ``shift`` at FF, scan shift simulation
+   * - DR-9
+     - With the north tier in R0, the clock pins of the east macros are 750 to 775 um from the
+       entry, and insertion reaches 357 to 433 ps at the slow corner before the leaf.
+     - serious
+     - The north tier is mirrored so that clock pins face the band, which cuts the path to about
+       600 um. Macros are clocked from ungated taps, and the trunk uses SLVT buffers.
+     - insertion delay script after the clock tree
+   * - DR-10
+     - Macro clock pins hung on band leaf nets after the tree get 23 to 89 ps of unbalanced stub.
+     - serious
+     - A clock buffer at the band end of each macro channel is placed before the tree and balanced as
+       a sink. The tree builder balances through the gates with every gated net listed.
+     - skew script at the clock tree step and after routing
+   * - DR-11
+     - The drop was to be judged at typical, but the targets stand at SS, where the same grid reads
+       about 23% higher and the macros alone take 1.9% of the 2.5%.
+     - serious
+     - The drop is judged at SS with the logic's SS power. Each feed column has two 0.544 um M7
+       straps per net, and the M6 straps are 0.544 um.
+     - sign-off ``ir`` at SS
+   * - DR-12
+     - At 12 lanes the last group reaches samples 8192 to 8195 and rewrites word 0 of A.
+     - minor
+     - ceil(8192 / LANES) groups, the last one cut at sample 8191, and no word above 2047 written.
+     - regenerator unit test at 12 lanes
+   * - DR-13
+     - With zero iterations the slot of symbol k is never released and the input stalls at symbol
+       k+3.
+     - minor
+     - The slot is released after its last read in the schedule.
+     - flush (zero iterations over four symbols)
+   * - DR-14
+     - The plan put the three-iteration limit at 8 lanes. It is 6, against 1,254,250 cycles.
+     - minor
+     - Three iterations need 6 lanes or more, two need 4, one needs 2.
+     - ``bench_symbol_cycles`` goal
+   * - DR-15
+     - With in-place passes B holds the carriers digit-reversed, so walking in carrier order cannot
+       pack decisions into whole words.
+     - minor
+     - The forward transform leaves digit-reversed order and the inverse natural order. Iteration
+       passes walk word by word, and the output pass walks in carrier order.
+     - every run, against the model
+   * - DR-16
+     - ``smp_ready``, ``pth_ready`` and ``car_valid`` stay high for one edge after ``rst_core_n``
+       asserts, so one transfer is counted on one side only.
+     - minor
+     - The outputs are cleared one cycle before the logic resets (see DR-22). A core reset ends an
+       output frame without ``car_last`` and sets FRAME_CUT.
+     - core_reset
+   * - DR-17
+     - A pair of 256x128 macros brings 534 pins into an 8 um channel, which has about 370 usable
+       vertical tracks.
+     - minor
+     - The south channels are 12 um wide, or the routing over the macros on M5 to M7 is budgeted in
+       the floorplan.
+     - global route congestion map at the first placement
+   * - DR-18
+     - A track that is new in symbol k holds zero gain in list k-1. Counted as a measurement, it gives
+       c1 = G / 2T and c2 = -G / 2T^2, a tap of -G/3 near the symbol start on a path that does not
+       change, so the canceller adds interference. The model had the same formula, so bit-exact tests
+       passed.
+     - serious
+     - A zero-gain entry counts as absent, and an absent current entry gives zero coefficients. A
+       track stays at zero gain for one list before it is reused.
+     - lists, model test of the presence rule
+   * - DR-19
+     - After a core reset in mid-symbol with both sources running, the rest of the current list is
+       stored as the next list, or a waiting list is dropped, and every later list pairs with the
+       wrong symbol with no error shown.
+     - serious
+     - Both inputs carry a two-bit symbol number. After the reset the path input takes only entries
+       of the first kept symbol's number, discards older ones and holds newer ones.
+     - core_reset (one reset with a list half sent, one with the next list waiting)
+   * - DR-20
+     - A second apply during a long core reset waits for an acknowledge that cannot come, so
+       ``ahb_hreadyout`` stays low and a master that must release the reset hangs the SoC.
+     - serious
+     - When the core reset asserts, an open request is closed. During the core reset an apply
+       completes at once and only sets PENDING. The set is sent after the reset.
+     - registers
+   * - DR-21
+     - After a flush the absent list either takes a list position, so the new stream's lists are one
+       symbol late, or is discarded, so the new stream's first symbol takes the old channel's list as
+       its previous one.
+     - serious
+     - A flush is a stream boundary that takes no list position. It stands as the absent next list of
+       the last symbol and the absent previous list of the next stream's first symbol.
+     - flush
+   * - DR-22
+     - The asynchronously gated ready and valid outputs can change a few picoseconds before a
+       neighbour's capture edge, so one of its flops sees the transfer and another does not.
+     - serious
+     - The reset is synchronized for assertion as well as release. The output registers are cleared
+       synchronously one cycle before the logic resets, so they change only on ``ck_core`` edges.
+     - core_reset, crossing check
+   * - DR-23
+     - A status read in the data phase of an apply write returns the state before the write, so
+       software sees PENDING at 0 and starts the stream with the old set.
+     - serious
+     - A read whose address phase overlaps a write's data phase gets one wait state and sees the write
+       and its effects.
+     - registers

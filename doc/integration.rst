@@ -1,0 +1,76 @@
+Integration notes
+=================
+
+Skrymir-ICIC is delivered as one hard macro, ``icic``, for a single instance in the SoC. This
+document tells you what to connect, what the block expects of its neighbours, and which views you
+receive. The ports, protocols and registers are in the interface document, and the block's own
+structure in the specification.
+
+Views
+-----
+
+========================  ==============================================================
+View                      Use
+========================  ==============================================================
+GDS                       the layout, on M1 to M7 only, with the kit's cells and SRAMs as references
+Abstract LEF              the outline, pins and blockages for the SoC floorplan and router
+Liberty, per corner       the block's timing arcs and pin capacitances for SoC timing
+Netlist                   the final gate-level netlist, for SoC simulation and equivalence
+SPEF                      the block's extracted parasitics, for flat SoC timing
+SDC, per mode             the block's constraints, for reference at the SoC level
+Set-up script             ``flow/setup``, which writes the seven-layer variant of the kit
+Pin order                 ``constraints/icic.pins``
+========================  ==============================================================
+
+The set-up script removes M8, M9 and their vias from the installed kit's technology LEF, RC
+settings and layer map at build time, so that the kit's decks still apply. Use the same variant for
+the SoC, which drops M8 and M9 too.
+
+Clocks and resets
+-----------------
+
+Connect ``ck_core`` to the SoC's 1.4 GHz clock root at the southwest corner of the block. The block's
+insertion delay from that pin to its registers and SRAMs is held at 380 ps or less with a skew of
+60 ps or less at the slow corner, to match the neighbours that exchange samples, path estimates and
+carriers with it. The port budgets count from the mean clock arrival at the block's port registers,
+so a neighbour balanced to the same insertion delay sees them as stated.
+
+``ck_fab`` is the 350 MHz fabric clock of the AHB-Lite register port, asynchronous to ``ck_core``.
+Every crossing between the two is inside the block.
+
+``rst_core_n`` may be asserted and released at any time, independently of the clocks, since the block
+synchronizes both edges. ``ck_core`` must run for the reset to take effect, and the ready and valid
+outputs fall three edges after the reset is seen. ``rst_fab_n`` is the fabric's HRESETn, which the
+SoC must release on a ``ck_fab`` edge. The two resets may be used alone or together.
+
+Timing budgets
+--------------
+
+=====================================  ============  ============
+Interface                              Input         Output
+=====================================  ============  ============
+``smp_``                               320 ps        285 ps
+``pth_``                               360 ps        285 ps
+``car_``                               320 ps        285 ps
+``ahb_``, ``rst_fab_n``, ``irq``       1400 ps       1400 ps
+every port in the shift mode           2000 ps       2000 ps
+=====================================  ============  ============
+
+Inputs are driven by a BUFx4 equivalent and outputs see 5 fF in the block's constraints. Every port
+is registered inside the block, so the budgets above are the whole of the block's share.
+
+Power
+-----
+
+The block is fed at M7 points on a 40 um pitch, two 0.544 um straps per net at each feed column,
+which the SoC grid must land on. The block's static drop, at most 2.5% of 0.63 V per rail at the
+slow corner, is the block's own share. The SoC's drop above the feed points adds to it, so the
+SoC must budget its own share from what remains of its limit.
+
+Test
+----
+
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, with ``scan_en`` as the
+scan enable and the test enable of every clock gate. Chain 15 holds the ``ck_fab`` registers and the
+others the ``ck_core`` registers. In the shift mode both clocks run at 5000 ps. The synchronizer
+flops are not on the chains.

@@ -1,0 +1,223 @@
+Skrymir-ICIC interface
+======================
+
+The block takes the guard-free time-domain samples of each 8K symbol and the list of tracked paths
+of that symbol, and returns the cleaned carriers of the symbol with their channel state. All three
+streams use valid/ready on ``ck_core``. Software configures the block through a 32-bit AHB-Lite
+slave on ``ck_fab``. This document gives everything that is seen at the ports and registers.
+
+Ports
+-----
+
+=================  ====  =====  ========  =======================================================
+Port               Dir   Bits   Clock     Function
+=================  ====  =====  ========  =======================================================
+``ck_core``        in    1                core clock, 714 ps
+``ck_fab``         in    1                fabric clock, 2857 ps, asynchronous to ``ck_core``
+``rst_core_n``     in    1      async     core reset, active low
+``rst_fab_n``      in    1      ck_fab    fabric reset (HRESETn), active low, released on a ``ck_fab`` edge
+``smp_valid``      in    1      ck_core   sample valid
+``smp_data``       in    24     ck_core   sample, Q in 23:12 and I in 11:0, signed
+``smp_symbol``     in    2      ck_core   symbol number modulo 4, constant over a symbol
+``smp_last``       in    1      ck_core   marks sample 8191 of a symbol
+``smp_ready``      out   1      ck_core   sample ready
+``pth_valid``      in    1      ck_core   path entry valid
+``pth_data``       in    45     ck_core   gain Q in 44:29, gain I in 28:13 (Q1.14), delay in 12:0 (samples)
+``pth_symbol``     in    2      ck_core   number modulo 4 of the symbol that the list belongs to
+``pth_last``       in    1      ck_core   marks the last entry of a list
+``pth_ready``      out   1      ck_core   path entry ready
+``car_valid``      out   1      ck_core   carrier valid
+``car_data``       out   48     ck_core   channel state in 47:32 (unsigned), Q in 31:16 and I in 15:0 (Q4.12)
+``car_last``       out   1      ck_core   marks the last active carrier of a symbol
+``car_ready``      in    1      ck_core   carrier ready
+``ahb_hsel``       in    1      ck_fab    AHB-Lite slave select
+``ahb_haddr``      in    12     ck_fab    byte address
+``ahb_htrans``     in    2      ck_fab    transfer type
+``ahb_hwrite``     in    1      ck_fab    write
+``ahb_hsize``      in    3      ck_fab    transfer size
+``ahb_hwdata``     in    32     ck_fab    write data
+``ahb_hready``     in    1      ck_fab    bus ready
+``ahb_hrdata``     out   32     ck_fab    read data
+``ahb_hreadyout``  out   1      ck_fab    slave ready
+``ahb_hresp``      out   1      ck_fab    response (1 = ERROR)
+``irq``            out   1      ck_fab    level interrupt
+``scan_en``        in    1                scan enable
+``scan_in``        in    16               scan chain inputs
+``scan_out``       out   16               scan chain outputs
+=================  ====  =====  ========  =======================================================
+
+Every input is registered before use and every output comes from a register, so no combinational
+path crosses the block. A transfer takes place on a rising edge of ``ck_core`` at which valid and
+ready are both high. Ready outputs come from skid buffers.
+
+Samples
+-------
+
+A symbol is 8192 samples with ``smp_last`` on sample 8191. The block stores three symbols: the one
+in process, one complete and one arriving. A symbol takes a free slot at its first sample, and when
+no slot is free ``smp_ready`` stays low and the OVERRUN event is set once for that symbol. The
+first sample of a symbol is accepted only once the list of the previous symbol is complete.
+
+An ``smp_last`` before sample 8191, or a sample 8191 without it, is a framing error. The block drops
+the symbol, sets the FRAMING event and drops samples up to and including the next ``smp_last``
+(for an early one, that is the sample that carries it). A dropped symbol ends the stream (see
+Streams below).
+
+The symbol number is taken from ``smp_symbol`` at the first sample of the symbol.
+
+Path lists
+----------
+
+The list of a symbol has 1 to 256 entries, with ``pth_last`` on the last one. Entry i of every list
+is track i, and the block pairs entries by position. A symbol with no tracked path is sent as one
+entry of zero gain. An entry of zero gain holds its track's position without a measurement: the
+fitter treats it as absent. A track number must stay at zero gain for at least one list before it
+is reused for another path, so that no gain trajectory is fitted across two paths.
+
+An entry is taken when its ``pth_symbol`` equals the number of the latest symbol whose first sample
+has been accepted and whose list has not started, and a list memory is free. The outcome for every
+other entry is:
+
+=========================================================  =============================================
+Entry                                                      Outcome
+=========================================================  =============================================
+number one or two behind the expected one                  accepted and discarded
+number of a dropped symbol                                 accepted and discarded
+number one ahead of the expected one                       waits (``pth_ready`` low)
+any entry while no symbol awaits its list                  waits
+entry 257 and later of a list                              accepted and discarded, OVERFLOW event set
+=========================================================  =============================================
+
+A list is therefore accepted only after the first sample of its symbol, and each list belongs to
+the symbol whose samples surround it. A source may offer the list of a symbol as soon as it starts
+sending the symbol's samples.
+
+Three list memories hold the lists of the previous, current and next symbol of the one in process.
+A memory is freed when the fit of the following symbol has read it, so a source that offers list
+k+2 early waits until symbol k has been fitted.
+
+Carriers
+--------
+
+The carriers of a symbol leave in frequency order from FIRST to LAST, with ``car_last`` on LAST. A
+carrier holds the equalized value Z in Q4.12, where 4096 is the unit-power scale of the
+constellation, and the channel state, the power of the mean channel response with 2048 for a unit
+channel, saturated at 65535. While ``car_ready`` is low, ``car_valid`` and ``car_data`` hold.
+
+Carriers of symbol k leave before the last sample of symbol k+2 can be accepted, because that
+sample needs the slot of symbol k. With three iterations and 256 paths a symbol takes about
+946,000 cycles of ``ck_core``, within the 1,254,250 cycles of the shortest 8K symbol.
+
+Streams
+-------
+
+Symbols form streams. The first symbol of a stream is fitted with no previous list, and the last
+with no next list, which fits the paths as a linear or constant trajectory at that end. A stream
+ends at a flush command, at a dropped symbol, and at a core reset. A stream boundary takes no list
+position: the symbol before it has no next list, and the symbol after it has no previous list.
+
+The flush command ends the stream after the latest symbol whose first sample has been accepted. If
+that symbol's list is not complete yet, the boundary follows it once it is. Use it at the end of
+a stream so that its last symbol is processed without waiting for another symbol, and before the
+first symbol of a new channel.
+
+Resets
+------
+
+``rst_core_n`` resets the core alone. The register file keeps working, STATUS.CORE_RESET reads 1
+and the FRAME_CUT event is set. The reset is synchronized on ``ck_core`` for assertion and for
+release:
+
+Edges are counted from the first rising edge of ``ck_core`` that samples the new level of
+``rst_core_n`` as edge 1.
+
+================  ===============================================================
+Edge              Effect
+================  ===============================================================
+assertion, 3      ``smp_ready``, ``pth_ready`` and ``car_valid`` are low
+assertion, 4      the core logic is in reset
+release, 3        the core logic leaves reset
+release, 4 on     ``smp_ready`` and ``pth_ready`` rise when the inputs can accept
+================  ===============================================================
+
+No transfer completes on any stream while the logic behind it is in reset, and the three outputs
+change only on ``ck_core`` edges. A frame of carriers that the reset interrupts ends without
+``car_last``. After the core reset the sample input frames from the first sample it accepts. If
+the first ``smp_last`` comes before sample 8191, those samples are the tail of the symbol that the
+reset cut, and they are dropped without a FRAMING event. A whole symbol after the reset is kept.
+The path input expects the list of the next kept symbol by its number, so a source that keeps its
+place is resynchronized with no further action. Lists held in the block are lost,
+and the first symbol after the reset is fitted with no previous list.
+
+``rst_fab_n`` resets the register file alone. The core keeps processing with its active
+configuration. The register file returns to its reset values, and the core takes them as the
+pending configuration once both sides are out of reset (see Configuration). Because the fabric
+releases HRESETn on a ``ck_fab`` edge, a transfer in the first cycle after the release is served
+normally.
+
+Registers
+---------
+
+The register file answers word accesses with zero wait states, except in the two cases described
+under Access rules.
+
+=======  ============  ======  ===========================================================  ============
+Offset   Name          Access  Fields                                                       Reset
+=======  ============  ======  ===========================================================  ============
+0x000    ID            RO      identification                                               0x1C1C0100
+0x004    CONFIG        RW      [1:0] CONSTELLATION, [5:4] ITERATIONS                        0x00000033
+0x008    CARRIERS      RW      [12:0] FIRST, [28:16] LAST                                   0x1D5002B0
+0x00C    PERIOD        RW      [13:0] symbol period T in samples, guard included            0x00002040
+0x010    COMMAND       WO      [0] APPLY, [1] FLUSH; reads 0                                0
+0x014    STATUS        RO      [0] CORE_RESET, [1] PENDING, [2] BUSY                        see below
+0x018    EVENTS        RW1C    [0] OVERRUN, [1] FRAMING, [2] OVERFLOW, [3] FRAME_CUT         0
+0x01C    IRQ_ENABLE    RW      [3:0] one enable per event                                   0
+0x020    SYMBOLS       RO      [15:0] symbols whose last carrier has left, wrapping         0
+=======  ============  ======  ===========================================================  ============
+
+CONSTELLATION is 0 for QPSK, 1 for 16-QAM, 2 for 64-QAM and 3 for 256-QAM. ITERATIONS runs from 0
+to 3. FIRST and LAST are carrier indices, with DC at 4096. With FIRST above LAST a symbol is
+processed but no carrier leaves. Unused register bits read 0. PERIOD below 8192 counts as 8192. Other
+offsets read 0 and ignore writes. ``irq`` is high while any event is set whose enable is set.
+
+STATUS.CORE_RESET is 1 while the core is in reset and until the register file has seen it leave reset (a few ``ck_fab`` cycles later), PENDING is 1 from an apply until the core has
+taken that set as active, and BUSY is 1 while a request is open (sent and not yet acknowledged).
+
+Configuration
+-------------
+
+CONFIG, CARRIERS and PERIOD form one set, which the core takes as a whole. Writing APPLY to
+COMMAND copies the set into a hold register and opens a request to the core. The core copies the
+set into its pending register within a few cycles of ``ck_core`` and acknowledges, which closes the
+request. The pending set becomes active at the start of the next symbol's processing, so a symbol
+is always processed with one set. FLUSH travels with the same request and acts when the core
+takes it. APPLY and FLUSH may be written together. FLUSH without APPLY leaves the pending set as it
+is, and a COMMAND write of 0 does nothing. A FLUSH written while the core is in reset is dropped,
+because the core reset already ends the stream. FRAME_CUT is set when a core reset asserts while the
+register file is out of reset, so EVENTS reads 0 after power-on whichever reset is released first.
+
+After either reset ends, and once both sides are out of reset, the register file sends its whole
+set again and PENDING reads 1 until the core has taken it. BUSY can read 0 for a few ``ck_fab``
+cycles before that request opens, so poll PENDING, not BUSY, after a reset.
+
+Access rules
+------------
+
+Where requests meet on one resource, the outcome is as follows:
+
+====================================================  ===========================================================
+Case                                                  Outcome
+====================================================  ===========================================================
+COMMAND write while a request is open                 waits (``ahb_hreadyout`` low) until the acknowledge, then
+                                                      opens the next request; both sets reach the core in order
+COMMAND write while the core is in reset              completes at once, updates the hold register and PENDING;
+                                                      the latest set is sent after the reset
+core reset asserts while a request is open            the request is closed; the set is sent again after the reset
+read whose address phase overlaps a write's data      one wait state; the read returns the value after the write
+phase                                                 and its effects (for example PENDING after APPLY)
+write to EVENTS while the core sets an event          an event that arrives in the same cycle stays set
+two applies between two symbol starts                 the later set is active at the next symbol start
+transfer with ``ahb_hsize`` other than word           two-cycle ERROR response, no write
+====================================================  ===========================================================
+
+A register access always finishes, whatever the state of the core reset.
