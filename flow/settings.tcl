@@ -1,0 +1,110 @@
+# Skrymir-ICIC flow settings
+
+# Kit variant and views
+set platform $::env(FLOW_HOME)/platforms/asap7
+set kit $::env(KIT)
+set build $::env(BUILD)
+set macros {fakeram7_2048x39 fakeram_256x128 fakeram_256x64}
+set lefs [list $kit/asap7_tech_m7.lef]
+foreach vt {R L SL} {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+  lappend lefs $platform/lef/$macro.lef
+}
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz]
+  lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro $macros {
+  lappend slow_libs $platform/lib/NLDM/$macro.lib
+}
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend fast_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_FF_nldm_2[12]*.lib.gz]
+  lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+foreach macro $macros {
+  lappend fast_libs $platform/lib/NLDM/$macro.lib
+}
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# Outline
+set utilization 0.62
+set aspect 1.3
+set core_margin 1.08
+
+# Outline at the RTL freeze (f530d7b), which the floorplan check holds fixed
+set frozen_core_width 442.26
+set frozen_core_height 340.20
+
+# Macro channels and keep-outs
+set south_channel 12.0
+set north_channel_min 8.0
+set register_gap_min 20.0
+set halo_y 2.16
+
+# Pins
+set pin_layer_side M4
+set pin_layer_south M5
+
+# Power grid
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.544
+set m6_pitch 4.86
+set m7_width 0.544
+set m7_pitch 40.0
+set m7_spacing 1.0
+set m6_m7_cut_pitch {0.34 0.08}
+
+# Routing
+set min_layer M2
+set max_layer M7
+set clock_min_layer M4
+
+# Placement and repair: flops with a scan twin only, and no small cells, to ease congestion
+set tap_distance 25
+set place_density 0.70
+set dont_use {*DFFHQx4* *DFFLQ* *DFFASRHQN* *DHL* *DLL* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+set threads 6
+
+# Clock tree, its balance and its repair
+set port_buffer BUFx3_ASAP7_75t_SL
+set layout_threads 8
+set trunk_layers M6-M7
+set trunk_width 0.032
+set trunk_spacing 0.064
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set tap_buffer BUFx12f_ASAP7_75t_SL
+set channel_buffer BUFx12f_ASAP7_75t_SL
+set path_buffer_offset 1.5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_wire_layers {M4 M5}
+set clock_max_slew 50
+set clock_max_skew 20
+set tap_count 8
+set taps_per_node 4
+set pad_buffer BUFx2_ASAP7_75t_SL
+set pad_tolerance 8
+set pad_rounds 12
+set cts_setup_margin 5
+set hold_margin 10
+
+# Global and detailed routing
+set layer_adjustment 0.25
+set route_setup_margin 15
+set route_max_miss 30
+set route_iterations 64
+
+# Routed ECO
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# Fill: plain fillers of each threshold, because decap cells added after routing can break spacing to the wires
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

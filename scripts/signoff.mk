@@ -1,0 +1,42 @@
+# Full sign-off of the routed block and the project's own checks on it
+
+SIGNOFF_DIR  ?= $(BUILD)/signoff/full
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff signoff-command signoff-checks flow-gate
+
+signoff: signoff-command signoff-checks
+
+# Run every check of the sign-off command on the final layout
+signoff-command: $(BUILD)/final/icic.gds
+	signoff run signoff/icic.toml -D build=$(BUILD) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS)
+
+# Run the checks that sign-off does not make, every one even when an earlier one fails
+FINAL_CHECKS = check-slvt check-floorplan check-clock-tree check-gds-layers scan-chains scan-shift \
+               reset-x-netlist equiv
+
+signoff-checks: $(BUILD)/final/icic.gds
+	failed=""; \
+	for check in $(FINAL_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) \
+	    SLVT_DESIGN=$(BUILD)/final/icic.def CHECK_GDS=$(BUILD)/final/icic.gds \
+	    CLOCK_DB=$(BUILD)/final/icic.odb CLOCK_SPEF=$(BUILD)/eco/icic.spef \
+	    SCAN_DB=$(BUILD)/final/icic.odb RESET_X_NETLIST=$(BUILD)/final/icic.v \
+	    || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: own checks:$$failed"; exit 1; fi; \
+	echo "PASS: own checks on the final layout"
+
+# Hold the last routed step to the CI gate: constraints, slack, placement, supplies, wires and router markers
+GATE_STEP ?= eco
+GATE_DIR  ?= $(BUILD)/gate
+
+flow-gate: $(BUILD)/$(GATE_STEP)/icic.def
+	mkdir -p $(GATE_DIR)
+	for mode in func shift; do \
+	  GATE_STEP=$(GATE_STEP) GATE_MODE=$$mode $(RUN_PNR) scripts/flow_gate.tcl > $(GATE_DIR)/$$mode.log 2>&1 \
+	    || { tail -20 $(GATE_DIR)/$$mode.log; exit 1; }; \
+	done
+	python3 scripts/flow_gate.py --log func=$(GATE_DIR)/func.log --log shift=$(GATE_DIR)/shift.log \
+	  --drc $(BUILD)/$(GATE_STEP)/drc.rpt
