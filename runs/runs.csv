@@ -1,0 +1,18 @@
+run,rtl,stage,cells,placed_cell_area_um2,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,record
+standin,stand-in,place,48095,7759,18.2,0.0,18.9,,,standin_floorplan.rst
+crossing_window,d2f423f and an impulse stand-in,synth,90432,,-99,,,,,crossing_window.rst
+first_rtl,d2f423f,place,92770,14411,-146.9,-58022,22.9,,,first_rtl_placement.rst
+first_rtl_vt,d2f423f,place,92954,14379,-135.2,-51138,22.6,,,first_rtl_placement.rst
+rtl_2c4492d,2c4492d,place,93002,14589,-26.9,-849,21.9,,,rtl_2c4492d_placement.rst
+rtl_dfb583a,dfb583a,place,97406,14800,-20.6,-251,15.1,,,grid_supply_pins.rst
+rtl_f1f440a,f1f440a (six lanes),place,85173,13438,-12.8,-47,19.6,,,
+pnr_h_trunk,f530d7b,cts,,,-243.2,,-182.3,,,clock_trunk.rst
+pnr_first_route,f530d7b,global route,,,,,,0,,macro_routing_grid.rst
+pnr_macro_tracks,f530d7b,detailed route,,,,,,0,15,macro_routing_grid.rst
+pnr_macro_abut,f530d7b,detailed route,,,,,,0,251,macro_routing_grid.rst
+pnr_trunk_wide,f530d7b,detailed route,,,,,,0,,clock_trunk.rst
+pnr_routed,f530d7b,detailed route,,,-33.1,-204.3,2.4,0,0,routed_timing.rst
+pnr_eco_flow20,f530d7b,eco,106278,14487,7.8,0.0,10.7,0,0,routed_timing.rst
+pnr_eco_flow35,f530d7b,eco,,,-12.8,-68.7,9.0,0,0,routed_timing.rst
+pnr_func15,f530d7b,gds,104989,14393,5.5,0.0,8.9,0,0,routed_timing.rst
+pnr_final,f530d7b,gds,104384,14277,5.0,0.0,7.3,0,0,routed_signoff.rst
