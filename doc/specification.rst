@@ -295,7 +295,7 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.3 times as wide as high, at 62% starting utilization of macros and
-cells. The RTL is frozen at commit f530d7b, and the outline was fixed then from that RTL's
+cells. The RTL is frozen at commit 130044e, and the outline was fixed then from that RTL's
 synthesized area. The floorplan check fails if a later floorplan derives another one.
 
 =============================  ===================================================

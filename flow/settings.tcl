@@ -35,7 +35,7 @@ set utilization 0.62
 set aspect 1.3
 set core_margin 1.08
 
-# Outline at the RTL freeze (f530d7b), which the floorplan check holds fixed
+# Outline at the RTL freeze (130044e), which the floorplan check holds fixed
 set frozen_core_width 442.26
 set frozen_core_height 340.20
 
