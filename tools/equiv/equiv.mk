@@ -5,9 +5,39 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL_S  ?= 3600
 EQUIV_STAGES  := synth/icic.v place/icic.odb cts/icic.odb route/icic.odb eco/icic.odb final/icic.odb
 EQUIV_NETLIST ?= $(lastword $(wildcard $(addprefix $(BUILD)/,$(EQUIV_STAGES))))
+EQUIV_PLACED  := $(BUILD)/place/icic.odb
 
 .PHONY: equiv
 
+# Prove the placed netlist against the RTL, then the last netlist against the placed one register for
+# register, since the tree, the repairs and routing move no register and the RTL proof of the routed
+# netlist in one step ends without an answer
 equiv: $(BUILD)/synth/icic.v
+ifeq ($(filter $(EQUIV_PLACED),$(EQUIV_NETLIST))$(filter %.odb,$(EQUIV_NETLIST)),)
 	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv/run_equiv.sh \
 	  $(or $(EQUIV_NETLIST),$(BUILD)/synth/icic.v) $(EQUIV_DIR) $(BUILD)/synth/icic.v constraints/flow.sdc $(RTL_FILES)
+else
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv/run_equiv.sh \
+	  $(EQUIV_PLACED) $(EQUIV_DIR)/placed $(BUILD)/synth/icic.v constraints/flow.sdc $(RTL_FILES)
+ifneq ($(EQUIV_NETLIST),$(EQUIV_PLACED))
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv/run_equiv_pair.sh \
+	  $(EQUIV_PLACED) $(EQUIV_NETLIST) $(EQUIV_DIR)/layout
+endif
+endif
+
+.PHONY: equiv-broken
+
+# See the layout step fail on a copy of the last netlist with one AND gate made an OR gate
+equiv-broken:
+	test -r $(EQUIV_DIR)/layout/in/candidate.v || { echo "FAIL equiv-broken: run make equiv first"; exit 1; }
+	mkdir -p $(EQUIV_DIR)/broken
+	sed '0,/^ AND2x2_ASAP7_75t_\([A-Z]*\) /s// OR2x2_ASAP7_75t_\1 /' \
+	  $(EQUIV_DIR)/layout/in/candidate.v > $(EQUIV_DIR)/broken/candidate.v
+	cp $(EQUIV_DIR)/layout/in/golden.v $(EQUIV_DIR)/broken/golden.v
+	! cmp -s $(EQUIV_DIR)/layout/in/candidate.v $(EQUIV_DIR)/broken/candidate.v
+	if EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=600 tools/equiv/run_equiv_pair.sh \
+	  $(EQUIV_DIR)/broken/golden.v $(EQUIV_DIR)/broken/candidate.v $(EQUIV_DIR)/broken/run; then \
+	  echo "FAIL equiv-broken: the broken netlist passed"; exit 1; \
+	else \
+	  echo "PASS equiv-broken: the broken netlist failed"; \
+	fi
