@@ -19,7 +19,8 @@ SNR_DB = 35.0
 DOPPLER = 0.1
 SPREAD = 100
 LONG_DELAYS = (4095, 1000, 8191)
-LIST_LENGTHS = (256, 16, 64, 200)
+LIST_LENGTHS = (96, 16, 64, 80)
+STATIC_GAINS = (-16384, -16384, -16384, -16382)
 
 NAMES = {m.QPSK: "QPSK", m.QAM16: "16-QAM", m.QAM64: "64-QAM", m.QAM256: "256-QAM"}
 
@@ -30,8 +31,10 @@ class Case:
         self.summary = summary
         self.count = count
         self.paths = paths
-        self.iterations = iterations
+        self.iterations = [iterations] * count
         self.constellations = [constellation] * count
+        self.first = 688
+        self.last = 7504
         self.outputs = outputs
         self.seed = zlib.crc32(name.encode())
         self.lengths = [paths] * count
@@ -48,15 +51,15 @@ def stream(count, breaks=()):
 
 def case_table():
     cases = [
-        Case("workload", "sustained load with both inputs always valid and the output always ready, and the run "
-             "may stop after symbol 1",
+        Case("workload", "sustained load with both inputs always valid and the output always ready, symbol 0 "
+             "without iterations, and the run may stop after symbol 1",
              4, 256, 3, m.QAM256, stream(4)[:3]),
         Case("qpsk", "QPSK decisions, flush after symbol 1", 2, 16, 1, m.QPSK, stream(2)),
         Case("qam16", "16-QAM decisions, flush after symbol 1", 2, 16, 1, m.QAM16, stream(2)),
         Case("qam64", "64-QAM decisions, flush after symbol 1", 2, 16, 1, m.QAM64, stream(2)),
-        Case("stalls", "random back-pressure on every port, flush after symbol 2", 3, 64, 1, m.QAM256, stream(3)),
+        Case("stalls", "random back-pressure on every port, flush after symbol 2", 3, 32, 1, m.QAM256, stream(3)),
         Case("lists", "tracks that appear, end and fall beyond a shorter list, with list lengths "
-             "that fall and rise, flush after symbol 3", 4, 256, 1, m.QAM64, stream(4)),
+             "that fall and rise, flush after symbol 3", 4, max(LIST_LENGTHS), 1, m.QAM64, stream(4)),
         Case("core_reset", "core reset at sample 4000 of symbol 1 (list 1 half sent) and of symbol 5 (list 5 "
              "complete, list 6 waiting), flush after symbols 3 and 7",
              8, 32, 0, m.QAM16, [(2, True, False), (3, False, True), (6, True, False), (7, False, True)]),
@@ -64,29 +67,42 @@ def case_table():
              "flush after symbol 2",
              3, 16, 1, m.QPSK, stream(3)),
         Case("flush", "two streams (symbols 0..3 and 4..5) on different channels with a flush after each, the "
-             "second ending on a symbol without tracked paths",
+             "second on a static channel whose mean response reaches -32767 at DC and ending on a symbol without "
+             "tracked paths",
              6, 8, 0, m.QAM16, stream(6, breaks=(3,))),
         Case("framing", "smp_last early on sample 5000 of symbol 1 and late on sample 8291 of symbol 3, each "
              "dropping its symbol, flush after symbol 4", 5, 8, 0, m.QPSK,
              [(0, True, True), (2, True, True), (4, True, True)]),
-        Case("config", "two applies after the first carrier of symbol 0 (QPSK, then 64-QAM), the second taking "
-             "effect at symbol 1, flush after symbol 1",
+        Case("config", "carriers 1000 to 7000, two applies after the first carrier of symbol 0 (QPSK, then "
+             "64-QAM), the second taking effect at symbol 1, flush after symbol 1",
              2, 16, 1, m.QAM16, stream(2)),
     ]
     table = {case.name: case for case in cases}
 
+    table["workload"].iterations[0] = 0
     table["lists"].lengths = list(LIST_LENGTHS)
     table["flush"].channel_of = [0, 0, 0, 0, 1, 1]
+    table["flush"].lengths[4] = len(STATIC_GAINS)
     table["flush"].lengths[5] = 1
     table["flush"].silent = (5,)
     table["framing"].sample_counts = [m.N, 5001, m.N, m.N + 100, m.N]
     table["config"].constellations = [m.QAM16, m.QAM64]
+    table["config"].first = 1000
+    table["config"].last = 7000
     return table
 
 
-def lists_activity(lengths):
+def static_channel(channel):
+    """Turn a drawn channel into fixed real gains at delays 0 to 3, without Doppler."""
+    channel.delay = np.arange(len(STATIC_GAINS), dtype=np.int64)
+    channel.amplitude = np.array(STATIC_GAINS, dtype=complex) / 16384
+    channel.frequency = np.zeros(len(STATIC_GAINS))
+    return channel
+
+
+def lists_activity(lengths, tracks):
     """Track activity per list: appearing, ending and beyond-length tracks."""
-    active = [np.zeros(m.MAX_PATHS, dtype=bool) for _ in lengths]
+    active = [np.zeros(tracks, dtype=bool) for _ in lengths]
     for j, length in enumerate(lengths):
         active[j][:length] = True
     active[0][[5, 9]] = False
@@ -102,7 +118,9 @@ def build(case):
     rng = np.random.default_rng(case.seed)
     channels = [Channel(rng, case.paths, DOPPLER, SPREAD, LONG_DELAYS[: max(0, case.paths // 8)])
                 for _ in range(max(case.channel_of) + 1)]
-    active = lists_activity(case.lengths) if case.name == "lists" else None
+    if case.name == "flush":
+        channels[1] = static_channel(channels[1])
+    active = lists_activity(case.lengths, case.paths) if case.name == "lists" else None
 
     symbols, lists, values = [], [], []
     for j in range(case.count):
@@ -140,15 +158,20 @@ def path_words(lists):
     return np.concatenate(words)
 
 
+def case_configs(case):
+    return [m.Config(constellation=c, iterations=i, first=case.first, last=case.last, period=PERIOD)
+            for c, i in zip(case.constellations, case.iterations)]
+
+
 def write_hex(path, values, digits):
     with open(path, "w") as handle:
         handle.write("// %s\n" % HEADER)
         handle.write("".join("%0*x\n" % (digits, value) for value in values.tolist()))
 
 
-def error_db(words, sent):
+def error_db(words, sent, first, last):
     z, csi, _ = m.unpack_carriers(words)
-    error = np.abs((z[0] + 1j * z[1]) / 4096 - sent[688:7505]) ** 2
+    error = np.abs((z[0] + 1j * z[1]) / 4096 - sent[first:last + 1]) ** 2
     return 10 * np.log10(max(np.sum(csi * error), 1e-12) / max(np.sum(csi), 1))
 
 
@@ -156,7 +179,7 @@ def write_case(root, case):
     folder = os.path.join(root, case.name)
     os.makedirs(folder, exist_ok=True)
     symbols, lists, values = build(case)
-    configs = [m.Config(constellation=c, iterations=case.iterations, period=PERIOD) for c in case.constellations]
+    configs = case_configs(case)
     expected = m.expected_stream(symbols, lists, case.outputs, configs)
 
     write_hex(os.path.join(folder, "samples.hex"), sample_words(case, symbols), 7)
@@ -172,7 +195,7 @@ def write_case(root, case):
         handle.write("carriers_per_symbol %d\n" % (configs[0].last - configs[0].first + 1))
         handle.write("expected_lines %d\n" % sum(len(words) for words in expected))
         handle.write("constellation %s\n" % " ".join(NAMES[c] for c in case.constellations))
-        handle.write("iterations %d\n" % case.iterations)
+        handle.write("iterations %s\n" % " ".join(str(count) for count in case.iterations))
         handle.write("carriers %d %d\n" % (configs[0].first, configs[0].last))
         handle.write("period %d\n" % PERIOD)
         for number, prev_absent, next_absent in case.outputs:
@@ -181,7 +204,7 @@ def write_case(root, case):
 
     sizes = {name: os.path.getsize(os.path.join(folder, name))
              for name in ("samples.hex", "paths.hex", "expected.hex", "info.txt")}
-    errors = " ".join("%d:%.1f" % (number, error_db(words, values[number]))
+    errors = " ".join("%d:%.1f" % (number, error_db(words, values[number], case.first, case.last))
                       for (number, _, _), words in zip(case.outputs, expected))
     print("%-10s samples %7d  paths %6d  expected %7d bytes  error dB %s"
           % (case.name, sizes["samples.hex"], sizes["paths.hex"], sizes["expected.hex"], errors), flush=True)
@@ -212,7 +235,7 @@ def check_case(root, case):
         good &= sample_frames[j][0] == j % 4 and list_frames[j][0] == j % 4
         symbols.append(m.unpack_samples(sample_frames[j][1][: m.N] & 0xFFFFFF))
         lists.append(m.unpack_paths(list_frames[j][1] & ((1 << 45) - 1)))
-    configs = [m.Config(constellation=c, iterations=case.iterations, period=PERIOD) for c in case.constellations]
+    configs = case_configs(case)
     kept = [number for number, _, _ in case.outputs]
     good &= all(len(frame) == m.N for j, (_, frame) in enumerate(sample_frames) if j in kept)
     expected = np.concatenate(m.expected_stream(symbols, lists, case.outputs, configs))
@@ -241,8 +264,8 @@ def write_readme(root, table):
         "``expected.hex``        13 digits: ``car_last`` << 48, channel state << 32, Q << 16, I",
         "======================= ======================================================================",
         "",
-        "The tag of symbol j and of its list is j mod 4. Every case runs carriers 688 to 7504 and a period",
-        "of 8256 samples.",
+        "The tag of symbol j and of its list is j mod 4. Every case runs a period of 8256 samples and carriers",
+        "688 to 7504, except ``config``, which runs carriers 1000 to 7000.",
         "",
         "Cases",
         "-----",
@@ -254,7 +277,8 @@ def write_readme(root, table):
         paths = "/".join(str(length) for length in case.lengths) if case.name == "lists" else str(case.paths)
         outputs = ", ".join(str(number) for number, _, _ in case.outputs)
         text = "%s (expected %s)" % (case.summary[0].upper() + case.summary[1:], outputs)
-        rows.append((case.name, "0..%d" % (case.count - 1), paths, str(case.iterations), constellation, text))
+        iterations = ">".join(dict.fromkeys(str(count) for count in case.iterations))
+        rows.append((case.name, "0..%d" % (case.count - 1), paths, iterations, constellation, text))
     widths = [max(len(row[column]) for row in rows) for column in range(6)]
     rule = " ".join("=" * width for width in widths)
     lines.append(rule)
@@ -265,7 +289,8 @@ def write_readme(root, table):
     lines += [
         rule,
         "",
-        "In the constellation column, 16-QAM>64-QAM means symbol 0 in 16-QAM and symbol 1 in 64-QAM.",
+        "In the constellation column, 16-QAM>64-QAM means symbol 0 in 16-QAM and symbol 1 in 64-QAM, and in",
+        "the iterations column 0>3 means symbol 0 without iterations and the later symbols with three.",
         "",
         "Channel",
         "-------",
@@ -285,7 +310,10 @@ def write_readme(root, table):
         % (", ".join(str(length) for length in LIST_LENGTHS[:-1]), LIST_LENGTHS[-1]),
         "Tracks 5 and 9 appear in list 1, tracks 3 and 12 end after list 1, tracks 40 to 47 appear in",
         "list 3 and tracks 60 to 63 end after list 2. A track that is not in a list is silent in that",
-        "symbol. In ``flush`` symbols 4 and 5 use a second channel, and list 5 is one zero-gain entry.",
+        "symbol. In ``flush`` symbols 4 and 5 use a second channel without Doppler, four paths at delays 0",
+        "to 3 with gains %s in Q1.14, so the last pass of the impulse transform forms exactly"
+        % ", ".join(str(gain) for gain in STATIC_GAINS),
+        "-32767 at DC, one above the saturation bound. List 5 is one zero-gain entry.",
         "In ``framing`` symbol 1 is cut after 5001 samples and symbol 3 runs on to 8292 samples, which",
         "repeat its first 100 samples.",
         "",

@@ -45,6 +45,9 @@ module icic_tb;
   // longest AHB wait before the bench gives up
   localparam int AHB_WAIT_LIMIT = 400;
 
+  // sample of symbol 2 of the register run that carries an early smp_last
+  localparam int PULSE_SAMPLE = 40;
+
   // clocks
   real core_period = 0.714;
   int  core_high_ps;
@@ -148,6 +151,7 @@ module icic_tb;
   bit      case_run = 1'b0;
   int      constellation = 3;
   int      iterations = 3;
+  int      first_iterations = -1;
   int      first_carrier = 688;
   int      last_carrier = 7504;
   int      symbol_period = 8256;
@@ -195,6 +199,13 @@ module icic_tb;
   int          sample_hold_symbol = -1;
   int          sample_reset_symbol [2] = '{-1, -1};
   bit          reset_request = 1'b0;
+
+  // core reset of one ck_core edge, timed so that the logic enters reset in the cycle after the
+  // sample at pulse_offset of pulse_symbol is accepted
+  int          pulse_symbol = -1;
+  int          pulse_offset = -1;
+  bit          pulse_high_next = 1'b0;
+  longint      pulse_cycle = -1;
 
   // path source
   bit          path_offer = 1'b0;
@@ -410,6 +421,17 @@ module icic_tb;
       if (sample_is_lead_in) begin
         lead_in_pending = 1'b0;
       end else begin
+        if (sample_symbol == pulse_symbol && sample_offset == pulse_offset - 2) begin
+          rst_core_n = 1'b0;
+          pulse_high_next = 1'b1;
+          pulse_cycle = cycle;
+          resets_asserted++;
+          note($sformatf("rst_core_n low for one edge with sample %0d of symbol %0d", sample_offset, sample_symbol));
+        end
+        if (sample_symbol == pulse_symbol && sample_offset == pulse_offset && cycle != pulse_cycle + 2) begin
+          fail($sformatf("sample %0d of symbol %0d taken %0d cycles after the one-edge core reset, expected 2",
+                         sample_offset, sample_symbol, cycle - pulse_cycle));
+        end
         if (sample_symbol == sample_reset_symbol[0] || sample_symbol == sample_reset_symbol[1]) begin
           if (sample_offset == 4000) begin
             reset_request = 1'b1;
@@ -495,8 +517,10 @@ module icic_tb;
       carrier_rate = 10 + $urandom_range(90);
     end
 
-    // check the ports idle from the third edge of a core reset until the core logic has left reset
-    quiet = reset_assert_edges >= 3 && (!rst_core_n || reset_release_edges <= 3);
+    // Check the ports idle from the third edge of a core reset until the core logic has left reset.
+    // Edges after the release count towards the third, so a reset of one edge is judged too.
+    quiet = reset_assert_edges != 0 && reset_assert_edges + reset_release_edges >= 3
+            && (!rst_core_n || reset_release_edges <= 3);
     if (quiet && (smp_ready !== 1'b0 || pth_ready !== 1'b0 || car_valid !== 1'b0)) begin
       fail($sformatf("core in reset (edge %0d after assertion, %0d after release): smp_ready %b pth_ready %b car_valid %b, expected all low",
                      reset_assert_edges, reset_release_edges, smp_ready, pth_ready, car_valid));
@@ -511,6 +535,12 @@ module icic_tb;
     // judge nothing before the power-on reset has acted
     if (core_windows_seen == 0) begin
       return;
+    end
+
+    // end a core reset of one edge
+    if (pulse_high_next) begin
+      pulse_high_next = 1'b0;
+      rst_core_n = 1'b1;
     end
 
     // assert a requested core reset
@@ -993,8 +1023,9 @@ module icic_tb;
       symbols_in_case = 4;
       frames_in_case = 3;
       frames_needed = 2;
+      first_iterations = 0;
       lists_ahead = 1'b1;
-      cycle_estimate = 8192 + 2 * symbol_cycles(256, 3);
+      cycle_estimate = 8192 + symbol_cycles(256, 0) + symbol_cycles(256, 3);
     end else if (test_name == "qpsk" || test_name == "qam16" || test_name == "qam64") begin
       constellation = test_name == "qpsk" ? 0 : test_name == "qam16" ? 1 : 2;
       iterations = 1;
@@ -1009,15 +1040,15 @@ module icic_tb;
       frames_in_case = 3;
       flush_after[0] = 2;
       random_stalls = 1'b1;
-      cycle_estimate = 16384 + 3 * (symbol_cycles(64, 1) + 6817);
+      cycle_estimate = 16384 + 3 * (symbol_cycles(32, 1) + 6817);
     end else if (test_name == "lists") begin
       constellation = 2;
       iterations = 1;
       symbols_in_case = 4;
       frames_in_case = 4;
       flush_after[0] = 3;
-      cycle_estimate = 8192 + symbol_cycles(256, 1) + symbol_cycles(16, 1) + symbol_cycles(64, 1)
-                       + symbol_cycles(200, 1);
+      cycle_estimate = 8192 + symbol_cycles(96, 1) + symbol_cycles(16, 1) + symbol_cycles(64, 1)
+                       + symbol_cycles(80, 1);
     end else if (test_name == "core_reset") begin
       constellation = 1;
       iterations = 0;
@@ -1059,6 +1090,8 @@ module icic_tb;
     end else if (test_name == "config") begin
       constellation = 1;
       iterations = 1;
+      first_carrier = 1000;
+      last_carrier = 7000;
       symbols_in_case = 2;
       frames_in_case = 2;
       flush_after[0] = 1;
@@ -1112,7 +1145,7 @@ module icic_tb;
   task automatic case_scenario();
     logic [31:0] value;
 
-    program_set(constellation, iterations);
+    program_set(constellation, first_iterations >= 0 ? first_iterations : iterations);
 
     // enable the interrupt of the event that the run raises, or of one that it must not raise
     if (test_name == "workload") begin
@@ -1127,7 +1160,19 @@ module icic_tb;
     note("streams start");
     streams_on = 1'b1;
 
-    if (test_name == "core_reset") begin
+    if (test_name == "workload") begin
+      // Raise the iterations to three once symbol 0 has taken its set. Symbol 1 then follows a symbol
+      // without iterations, and the time between the two last carriers is a full symbol all the same.
+      while (path_list < 2) begin
+        @(negedge ck_fab);
+      end
+      wait_status(STATUS_PENDING, 0, 400, "set without iterations taken by symbol 0");
+      program_set(constellation, iterations);
+      if (frames_checked != 0 || carriers_seen != 0) begin
+        fail("symbol 0 left before the set with three iterations was applied");
+      end
+      note($sformatf("set with %0d iterations applied at ck_core cycle %0d, pending for symbol 1", iterations, cycle));
+    end else if (test_name == "core_reset") begin
       // wait for reset A at sample 4000 of symbol 1, list 1 half sent
       while (resets_asserted < 2) begin
         @(negedge ck_fab);
@@ -1536,6 +1581,28 @@ module icic_tb;
     fab_cycles(20);
     expect_register(REG_SYMBOLS, 0, '1, "SYMBOLS with no frame out");
     note("FRAME_CUT checked");
+
+    // Cut a symbol with a core reset of one ck_core edge, placed so that the logic is in reset in
+    // the cycle after the early smp_last arrives. The reset discards that framing error, so EVENTS
+    // must show FRAME_CUT alone.
+    events_exact = 1'b0;
+    pulse_symbol = 2;
+    pulse_offset = PULSE_SAMPLE;
+    sample_count = 3 + PULSE_SAMPLE + 1;
+    while (resets_asserted < 3) begin
+      @(negedge ck_fab);
+    end
+    wait_events(EVENT_FRAME_CUT, 100, "FRAME_CUT after the one-edge core reset");
+    wait_resend("set sent after the one-edge core reset");
+    fab_cycles(20);
+    expect_register(REG_EVENTS, EVENT_FRAME_CUT, '1, "EVENTS after the one-edge core reset in the cycle of an early smp_last");
+    if (sample_pointer != sample_count) begin
+      fail($sformatf("%0d of %0d samples sent around the one-edge core reset", sample_pointer, sample_count));
+    end
+    ahb_write(REG_EVENTS, EVENT_FRAME_CUT);
+    events_exact = 1'b1;
+    expect_irq(1'b0, "irq after clearing FRAME_CUT of the one-edge core reset");
+    note("one-edge core reset checked");
   endtask
 
   // register run stimulus: an early smp_last, one sample of a new symbol and a 257-entry list
@@ -1546,6 +1613,12 @@ module icic_tb;
     sample_mem[0] = {5'd0, 2'd0, 1'b1, 24'd0};
     sample_mem[1] = {5'd0, 2'd1, 1'b0, 24'h00A_005};
     sample_count = 2;
+
+    // held back for the one-edge core reset: the tail of symbol 1, then symbol 2 cut short
+    sample_mem[2] = {5'd0, 2'd1, 1'b1, 24'h00B_006};
+    for (int i = 0; i <= PULSE_SAMPLE; i++) begin
+      sample_mem[3 + i] = {5'd0, 2'd2, 1'(i == PULSE_SAMPLE), 24'(i * 24'h001_003)};
+    end
     for (int i = 0; i < 257; i++) begin
       path_mem[i] = {16'd0, 2'd1, 1'(i == 256), 16'(i), 16'(i), 13'(i)};
     end
