@@ -141,7 +141,9 @@ release, 4 on     ``smp_ready`` and ``pth_ready`` rise when the inputs can accep
 ================  ===============================================================
 
 No transfer completes on any stream while the logic behind it is in reset, and the three outputs
-change only on ``ck_core`` edges. A frame of carriers that the reset interrupts ends without
+change only on ``ck_core`` edges. An event that the core finds in the last cycle before its logic
+enters reset is lost with the reset, so a framing error on the symbol that the reset cuts is
+reported by FRAME_CUT alone. A frame of carriers that the reset interrupts ends without
 ``car_last``. After the core reset the sample input frames from the first sample it accepts. If
 the first ``smp_last`` comes before sample 8191, those samples are the tail of the symbol that the
 reset cut, and they are dropped without a FRAMING event. A whole symbol after the reset is kept.

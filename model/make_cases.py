@@ -20,7 +20,7 @@ DOPPLER = 0.1
 SPREAD = 100
 LONG_DELAYS = (4095, 1000, 8191)
 LIST_LENGTHS = (96, 16, 64, 80)
-STATIC_GAINS = (-16384, -16384, -16384, -16382)
+STATIC_GAINS = (-16384, -16384j, 16384, 16382j)
 
 NAMES = {m.QPSK: "QPSK", m.QAM16: "16-QAM", m.QAM64: "64-QAM", m.QAM256: "256-QAM"}
 
@@ -67,8 +67,8 @@ def case_table():
              "flush after symbol 2",
              3, 16, 1, m.QPSK, stream(3)),
         Case("flush", "two streams (symbols 0..3 and 4..5) on different channels with a flush after each, the "
-             "second on a static channel whose mean response reaches -32767 at DC and ending on a symbol without "
-             "tracked paths",
+             "second on a static channel that takes the impulse transform to -32767 and ending on a symbol "
+             "without tracked paths",
              6, 8, 0, m.QAM16, stream(6, breaks=(3,))),
         Case("framing", "smp_last early on sample 5000 of symbol 1 and late on sample 8291 of symbol 3, each "
              "dropping its symbol, flush after symbol 4", 5, 8, 0, m.QPSK,
@@ -311,9 +311,10 @@ def write_readme(root, table):
         "Tracks 5 and 9 appear in list 1, tracks 3 and 12 end after list 1, tracks 40 to 47 appear in",
         "list 3 and tracks 60 to 63 end after list 2. A track that is not in a list is silent in that",
         "symbol. In ``flush`` symbols 4 and 5 use a second channel without Doppler, four paths at delays 0",
-        "to 3 with gains %s in Q1.14, so the last pass of the impulse transform forms exactly"
-        % ", ".join(str(gain) for gain in STATIC_GAINS),
-        "-32767 at DC, one above the saturation bound. List 5 is one zero-gain entry.",
+        "to 3 with gains (I, Q) of %s in Q1.14. The last pass of the impulse transform"
+        % ", ".join("(%d, %d)" % (complex(gain).real, complex(gain).imag) for gain in STATIC_GAINS),
+        "then forms exactly -32767 in the real part of its second output (position 1, bin 2048), one above the",
+        "saturation bound. List 5 is one zero-gain entry.",
         "In ``framing`` symbol 1 is cut after 5001 samples and symbol 3 runs on to 8292 samples, which",
         "repeat its first 100 samples.",
         "",
