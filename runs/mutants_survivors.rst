@@ -95,7 +95,7 @@ a symbol is launched from IDLE, and the sequencer waits in FIT until the fitter 
 extra load writes the value that ``select`` already holds.
 
 ==============  ============================  ============================
-Draw            bench eeaa2f5, RTL 130044e    bench 8539582, RTL 130044e
+Draw            bench eeaa2f5, RTL 130044e    bench aa9e1f3, RTL 130044e
 ==============  ============================  ============================
 all modules     27 of 30                      28 of 30
 control logic   16 of 20                      18 of 20
@@ -126,7 +126,7 @@ most of the cycles:
 * The stalls case used 64 paths and now uses 32, with the same random back-pressure on every port.
 
 The times below are the CPU seconds that each run reports in the sign-off bench check, before
-(bench eeaa2f5) and after (bench c6c24bb, first column; bench 8539582, second column). The machine
+(bench eeaa2f5) and after (bench f4a5aa7, first column; bench aa9e1f3, second column). The machine
 was shared with other jobs, and runs whose cycles did not change moved by up to 90% between the
 checks.
 
@@ -151,8 +151,8 @@ total       5,958,643       4,283,721       57.1       36.0       49.9
 The bench check's own notes were::
 
     note: the runs took 57 s in all; over 40 s makes gatesim and mutants slow     (eeaa2f5)
-    (no note, 36 s)                                                                 (c6c24bb)
-    note: the runs took 50 s in all; over 40 s makes gatesim and mutants slow     (8539582)
+    (no note, 36 s)                                                                 (f4a5aa7)
+    note: the runs took 50 s in all; over 40 s makes gatesim and mutants slow     (aa9e1f3)
 
 The 40 s bar is met on a lightly loaded machine only. The workload alone takes 14 to 20 s, and it
 cannot be shortened further without measuring less than a full symbol of 256 paths and three
