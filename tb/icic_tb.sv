@@ -183,6 +183,7 @@ module icic_tb;
   int      frames_checked = 0;
   longint  carriers_seen = 0;
   longint  frame_end_cycle [MAX_FRAMES];
+  realtime frame_end_time [MAX_FRAMES];
   int      resets_asserted = 0;
   int      core_windows_seen = 0;
 
@@ -335,6 +336,7 @@ module icic_tb;
                        last_carrier - first_carrier + 1));
       end
       frame_end_cycle[frames_checked] = cycle;
+      frame_end_time[frames_checked] = $realtime;
       frames_checked++;
       note($sformatf("frame of symbol %0d checked: %0d carriers, last at ck_core cycle %0d",
                      frame_symbol[frames_checked - 1], frame_position, cycle));
@@ -1339,6 +1341,8 @@ module icic_tb;
       $display("FIGURE symbol_cycles %0d", frame_end_cycle[1] - frame_end_cycle[0]);
       $display("FIGURE iterations %0d", iterations);
       $display("FIGURE paths %0d", list_length[1]);
+      $display("FIGURE measured_start_ns %0d", longint'(frame_end_time[0]));
+      $display("FIGURE measured_end_ns %0d", longint'(frame_end_time[1]));
     end
 
     // check events, status and symbol count
