@@ -58,6 +58,9 @@ set m6_pitch 4.86
 set m7_width 0.544
 set m7_pitch 40.0
 set m7_spacing 1.0
+set path_m5_width 0.312
+set path_m5_spacing 0.24
+set path_m5_pitch 2.16
 set m6_m7_cut_pitch {0.34 0.08}
 
 # Routing

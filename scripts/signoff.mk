@@ -2,14 +2,15 @@
 
 SIGNOFF_DIR  ?= $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-command signoff-checks flow-gate
 
 signoff: signoff-command signoff-checks
 
-# Run every check of the sign-off command on the final layout
+# Run every check of the sign-off command on the final layout; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff-command: $(BUILD)/final/icic.gds
-	signoff run signoff/icic.toml -D build=$(BUILD) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS)
+	signoff run signoff/icic.toml -D build=$(BUILD) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Run the checks that sign-off does not make, every one even when an earlier one fails
 FINAL_CHECKS = check-slvt check-floorplan check-clock-tree check-gds-layers scan-chains scan-shift \
