@@ -63,7 +63,9 @@ Power
 -----
 
 The block is fed at M7 points on a 40 um pitch, two 0.544 um straps per net at each feed column,
-which the SoC grid must land on. The block's static drop, at most 2.5% of 0.63 V per rail at the
+which the SoC grid must land on. The first column starts 12.35 um from the west edge of the die,
+over the path macros, and the points stand at 11.18 um and every 40 um above it. The LEF abstract
+gives the straps as the supply pins. The block's static drop, at most 2.5% of 0.63 V per rail at the
 slow corner, is the block's own share. The SoC's drop above the feed points adds to it, so the
 SoC must budget its own share from what remains of its limit.
 

@@ -354,7 +354,11 @@ Power grid
 
 The grid has M1 and M2 rails, M5 straps of 0.12 um on a 5.4 um pitch, M6 straps of 0.544 um on a
 4.86 um pitch, and two 0.544 um M7 straps per net at each feed column on a 40 um pitch. The SoC
-feeds the block at M7 points on that pitch. Macros connect from their M4 pins to the M5 straps. The
+feeds the block at M7 points on that pitch. The first column stands over the path macro stack and
+ends at its east edge, so that the stack's current reaches M7 within a few microns. Macros connect
+from their M4 pins to the M5 straps. The path macros have M5 straps of their own, 0.312 um wide on
+a 2.16 um pitch, which give their current more cuts to M5 and M6. The other macros keep the core's
+straps, because denser ones over them block the signals that cross them. The
 M6 to M7 vias use a cut pitch of 0.34 um by 0.08 um to keep the deck's via spacing. The static drop
 must stay within 2.5% of 0.63 V on each rail at the slow corner, with 3 mW on each 2048x39 and
 256x128 macro and 2 mW on each 256x64 macro. The 37 macros take 108 mW together. Signals use M2 to M7, and nothing lies above M7. The set-up script writes a variant of

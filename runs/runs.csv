@@ -16,3 +16,8 @@ pnr_eco_flow20,f530d7b,eco,106278,14487,7.8,0.0,10.7,0,0,routed_timing.rst
 pnr_eco_flow35,f530d7b,eco,,,-12.8,-68.7,9.0,0,0,routed_timing.rst
 pnr_func15,f530d7b,gds,104989,14393,5.5,0.0,8.9,0,0,routed_timing.rst
 pnr_final,f530d7b,gds,104384,14277,5.0,0.0,7.3,0,0,routed_signoff.rst
+ir0_grid,130044e,gds,,,5.0,0.0,7.3,0,0,ir_drop.rst
+irA_column,130044e,gds,,,2.0,0.0,7.5,0,0,ir_drop.rst
+irB_path_m5,130044e,gds,,,3.5,0.0,7.8,0,0,ir_drop.rst
+irC_macro_m5,130044e,global route,,,-36.4,-4801.1,5.0,6834,,ir_drop.rst
+irD_centred,130044e,global route,,,-34.0,-4588.6,4.6,2622,,ir_drop.rst
