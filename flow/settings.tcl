@@ -102,8 +102,9 @@ set route_setup_margin 15
 set route_max_miss 30
 set route_iterations 64
 
-# Routed ECO
-set eco_setup_margin 5
+# Routed ECO: sign-off's extraction placed the input ports' reference arrival 7.4 ps later than the
+# flow's, so the setup repair keeps 12 ps in hand
+set eco_setup_margin 12
 set eco_hold_margin 5
 
 # Fill: plain fillers of each threshold, because decap cells added after routing can break spacing to the wires
