@@ -6,7 +6,12 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-command signoff-checks flow-gate
 
-signoff: signoff-command signoff-checks
+# Run the command and the project's checks, both even when the other fails, and fail if either failed
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-command BUILD=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory signoff-checks BUILD=$(BUILD) || status=1; \
+	exit $$status
 
 # Run every check of the sign-off command on the final layout; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff-command: $(BUILD)/final/icic.gds
