@@ -333,7 +333,16 @@ puts $channel [join $lines \n]
 close $channel
 puts "scan_chains: wrote $::env(SCAN_CHAINS)"
 if {[info exists ::env(SCAN_NETLIST)] && $::env(SCAN_NETLIST) ne ""} {
-  write_verilog $::env(SCAN_NETLIST)
+  # Leave out taps and fillers, which hold no logic and have no simulation model
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $::env(SCAN_NETLIST)
   puts "scan_chains: wrote $::env(SCAN_NETLIST)"
 }
 
