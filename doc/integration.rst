@@ -75,4 +75,6 @@ Test
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, with ``scan_en`` as the
 scan enable and the test enable of every clock gate. Chain 15 holds the ``ck_fab`` registers and the
 others the ``ck_core`` registers. In the shift mode both clocks run at 5000 ps. The synchronizer
-flops are not on the chains.
+flops are not on the chains. Outside the shift mode ``scan_out`` follows the last flop of each
+chain, and nine chains end on datapath registers without reset, so those bits are unknown after
+reset. Do not use ``scan_out`` in functional mode.

@@ -21,3 +21,5 @@ irA_column,130044e,gds,,,2.0,0.0,7.5,0,0,ir_drop.rst
 irB_path_m5,130044e,gds,,,3.5,0.0,7.8,0,0,ir_drop.rst
 irC_macro_m5,130044e,global route,,,-36.4,-4801.1,5.0,6834,,ir_drop.rst
 irD_centred,130044e,global route,,,-34.0,-4588.6,4.6,2622,,ir_drop.rst
+signoff_c7693d5,130044e,gds,85250,14203,-0.1,-0.1,3.8,0,0,signoff_whole.rst
+signoff_c7f7357,130044e,gds,85250,14207,8.6,0.0,3.8,0,0,signoff_whole.rst
