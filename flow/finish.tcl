@@ -14,13 +14,5 @@ check_placement
 # Save the final layout and its netlist, the latter without taps and fillers, which hold no logic
 write_db $out/icic.odb
 write_def $out/icic.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $out/icic.v
+write_verilog -remove_cells [physical_masters] $out/icic.v
 write_verilog -include_pwr_gnd $out/icic_supplies.v

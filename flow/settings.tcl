@@ -30,6 +30,19 @@ foreach macro $macros {
 }
 set tap_cell TAPCELL_ASAP7_75t_R
 
+# Masters without logic, which the netlists for simulation and equivalence leave out
+proc physical_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
+}
+
 # Outline
 set utilization 0.62
 set aspect 1.3

@@ -334,15 +334,7 @@ close $channel
 puts "scan_chains: wrote $::env(SCAN_CHAINS)"
 if {[info exists ::env(SCAN_NETLIST)] && $::env(SCAN_NETLIST) ne ""} {
   # Leave out taps and fillers, which hold no logic and have no simulation model
-  set physical {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-        lappend physical [$master getName]
-      }
-    }
-  }
-  write_verilog -remove_cells $physical $::env(SCAN_NETLIST)
+  write_verilog -remove_cells [physical_masters] $::env(SCAN_NETLIST)
   puts "scan_chains: wrote $::env(SCAN_NETLIST)"
 }
 
