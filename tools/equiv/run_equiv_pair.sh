@@ -9,34 +9,9 @@ threads=${EQUIV_THREADS:-4}
 wall=${EQUIV_WALL_S:-3600}
 top=icic
 
-fail() {
-  echo "equiv: $1"
-  echo "FAIL equiv"
-  exit 1
-}
-
+. tools/equiv/common.sh
 [ -r "$golden" ] || fail "cannot read $golden"
 [ -r "$candidate" ] || fail "cannot read $candidate"
-
-# eqcheck refuses paths through links and inputs beside the job, so the job gets a real folder and its inputs one below
-mkdir -p "$folder"
-folder=$(realpath "$folder")
-inputs=$folder/in
-rm -rf "$inputs"
-mkdir -p "$inputs"
-
-# Gather the slow corner's libraries, macros last
-nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
-libraries=""
-for vt in RVT LVT SLVT; do
-  for group in AO INVBUF OA SIMPLE; do
-    libraries="$libraries $(ls $nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz)"
-  done
-  libraries="$libraries $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib"
-done
-for macro in fakeram7_2048x39 fakeram_256x128 fakeram_256x64; do
-  libraries="$libraries $nldm/$macro.lib"
-done
 
 # Write both layouts out as Verilog
 for side in golden candidate; do

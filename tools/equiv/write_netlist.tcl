@@ -13,13 +13,5 @@ if {[file extension $design] eq ".def"} {
 }
 
 # Leave out the cells without logic, which no Liberty file holds
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $::env(NETLIST)
+write_verilog -remove_cells [physical_masters] $::env(NETLIST)
 puts "wrote $::env(NETLIST) from $design"
