@@ -25,3 +25,21 @@ done
 for macro in fakeram7_2048x39 fakeram_256x128 fakeram_256x64; do
   libraries="$libraries $nldm/$macro.lib"
 done
+
+# Run the job in $folder; any exit but 0 fails, since a fault can also end without an answer
+prove() {
+  echo "equiv: proving $1 in $folder"
+  start=$(date +%s)
+  set +e
+  (cd "$folder" && eqcheck --config job.yaml > run.log 2>&1)
+  status=$?
+  set -e
+  seconds=$(( $(date +%s) - start ))
+  tail -15 "$folder/run.log"
+  echo "equiv: eqcheck exit $status after $seconds s"
+  if [ $status -ne 0 ]; then
+    echo "FAIL equiv"
+    exit 1
+  fi
+  echo "PASS equiv"
+}

@@ -45,18 +45,4 @@ report_json: report.json
 log_file: eqcheck.log
 JOB
 
-# Prove; any exit but 0 fails, since a fault can also end without an answer
-echo "equiv: proving $candidate against $golden in $folder"
-start=$(date +%s)
-set +e
-(cd "$folder" && eqcheck --config job.yaml > run.log 2>&1)
-status=$?
-set -e
-seconds=$(( $(date +%s) - start ))
-tail -15 "$folder/run.log"
-echo "equiv: eqcheck exit $status after $seconds s"
-if [ $status -ne 0 ]; then
-  echo "FAIL equiv"
-  exit 1
-fi
-echo "PASS equiv"
+prove "$candidate against $golden"
