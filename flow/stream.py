@@ -47,5 +47,9 @@ if missing:
     print(f"stream: no layout for {len(missing)} cells, such as {', '.join(missing[:5])}")
     sys.exit(1)
 
-final.write(out_path)
+# Write no dates into the library and cell headers, so that the same DEF always streams to the same bytes
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+final.write(out_path, save)
 print(f"stream: wrote {out_path}")
