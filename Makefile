@@ -118,7 +118,8 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorp
 check-floorplan: $(BUILD)/place/icic.def
 	$(CHECK_FLOORPLAN) --def $<
 
-# The same check must fail on a copy with one north macro turned upright, and on one with a plain flop
+# The same check must fail on a copy with one north macro turned upright, on one with a plain flop,
+# and on one whose floorplan and placement moved to a larger outline
 check-floorplan-broken: $(BUILD)/place/icic.def
 	sed -e '0,/\(fakeram7_2048x39 + FIXED ( [0-9]* [0-9]* )\) FS ;/s//\1 N ;/' $< > $(BUILD)/place/rotated.def
 	if $(CHECK_FLOORPLAN) --def $(BUILD)/place/rotated.def > $(BUILD)/place/rotated.log; then \
@@ -128,7 +129,14 @@ check-floorplan-broken: $(BUILD)/place/icic.def
 	if $(CHECK_FLOORPLAN) --def $(BUILD)/place/plain.def > $(BUILD)/place/plain.log; then \
 	  echo "FAIL: the check passed a plain flop"; exit 1; fi
 	grep "FAIL scan flops" $(BUILD)/place/plain.log
-	@echo "PASS: the floorplan check fails on both broken copies"
+	sed -e 's/^DIEAREA ( 0 0 ) ( 444420 342360 ) ;/DIEAREA ( 0 0 ) ( 446580 344040 ) ;/' $(BUILD)/floorplan/icic.def \
+	  > $(BUILD)/place/grown_floorplan.def
+	sed -e 's/^DIEAREA ( 0 0 ) ( 444420 342360 ) ;/DIEAREA ( 0 0 ) ( 446580 344040 ) ;/' $< > $(BUILD)/place/grown.def
+	if python3 scripts/check_floorplan.py --floorplan $(BUILD)/place/grown_floorplan.def \
+	  --outline $(BUILD)/floorplan/outline.tcl --kit $(KIT) --def $(BUILD)/place/grown.def > $(BUILD)/place/grown.log; then \
+	  echo "FAIL: the check passed a grown outline"; exit 1; fi
+	grep "not the frozen" $(BUILD)/place/grown.log
+	@echo "PASS: the floorplan check fails on all three broken copies"
 
 # Placement picture for runs/, drawn large enough to show the cells and then reduced
 PICTURE ?= runs/place.png

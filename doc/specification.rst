@@ -296,7 +296,9 @@ Floorplan
 
 The outline is a rectangle 1.3 times as wide as high, at 62% starting utilization of macros and
 cells. The RTL is frozen at commit 130044e, and the outline was fixed then from that RTL's
-synthesized area. The floorplan check fails if a later floorplan derives another one.
+synthesized area. Since the freeze the outline is an input of the floorplan script, which takes
+the die below and reports the utilization that the netlist starts at, so a later change of the RTL
+or the netlist cannot move it. The floorplan check fails on any other die.
 
 =============================  ===================================================
 Quantity                       Value
@@ -305,13 +307,14 @@ Die                            444.42 x 342.36 um, 152,152 um2
 Core                           442.26 x 340.20 um, 150,457 um2 (1.08 um margin each side)
 =============================  ===================================================
 
-The floorplan script derives the figures below from the synthesized area:
+The outline was derived at the freeze as below. The other figures follow from the outline and the
+macros:
 
 =============================  ===================================================
 Quantity                       Value
 =============================  ===================================================
 Macro area                     81,579 um2 (16 of 20.33 x 166.6, 18 of 16.72 x 84, 3 of 16.72 x 42)
-Cell area after synthesis      11,670 um2
+Cells synthesized at freeze    11,670 um2
 Core area                      (81,579 + 11,670) / 0.62 = 150,400 um2
 Core                           442.26 x 340.20 um (rows of 0.27 um, sites of 0.054 um)
 North channels                 11.12 um (the remaining width shared by nine channels)

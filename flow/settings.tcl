@@ -43,14 +43,12 @@ proc physical_masters {} {
   return $names
 }
 
-# Outline
+# Outline, fixed at the RTL freeze (130044e) from 62% starting utilization at 1.3:1
+set die_width 444.42
+set die_height 342.36
+set core_margin 1.08
 set utilization 0.62
 set aspect 1.3
-set core_margin 1.08
-
-# Outline at the RTL freeze (130044e), which the floorplan check holds fixed
-set frozen_core_width 442.26
-set frozen_core_height 340.20
 
 # Macro channels and keep-outs
 set south_channel 12.0

@@ -214,10 +214,11 @@ def main():
         problems.append(f"core is {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
     if start["die"] != die:
         problems.append("the placed die differs from the floorplan's")
-    frozen = (settings.get("frozen_core_width"), settings.get("frozen_core_height"))
-    if None not in frozen and (abs(core_width - frozen[0]) > 0.01 or abs(core_height - frozen[1]) > 0.01):
-        problems.append(f"core is {core_width:.2f} x {core_height:.2f} um, not the frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
-    check.judge("aspect", problems, f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
+    frozen = (settings["die_width"], settings["die_height"])
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    if abs(die_width - frozen[0]) > 0.01 or abs(die_height - frozen[1]) > 0.01:
+        problems.append(f"die is {die_width:.2f} x {die_height:.2f} um, not the frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
+    check.judge("outline", problems, f"die {die_width:.2f} x {die_height:.2f} um as frozen, core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
 
     used = sum(masters[c["master"]][0] * masters[c["master"]][1]
                for c in start["components"].values() if not c["master"].startswith("TAPCELL"))
