@@ -75,6 +75,7 @@ Test
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, with ``scan_en`` as the
 scan enable and the test enable of every clock gate. Chain 15 holds the ``ck_fab`` registers and the
 others the ``ck_core`` registers. In the shift mode both clocks run at 5000 ps. The synchronizer
-flops are not on the chains. Outside the shift mode ``scan_out`` follows the last flop of each
-chain, and nine chains end on datapath registers without reset, so those bits are unknown after
-reset. Do not use ``scan_out`` in functional mode.
+flops are not on the chains. Each chain's last flop reaches its ``scan_out`` bit through an AND
+gate with ``scan_en``, so ``scan_out`` is low whenever ``scan_en`` is low, from the first cycle of
+reset on, and shows the chains only in the shift mode. The shift sees the last flop's value
+unchanged.

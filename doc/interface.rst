@@ -43,7 +43,7 @@ Port               Dir   Bits   Clock     Function
 ``irq``            out   1      ck_fab    level interrupt
 ``scan_en``        in    1                scan enable
 ``scan_in``        in    16               scan chain inputs
-``scan_out``       out   16               scan chain outputs
+``scan_out``       out   16               scan chain outputs, low while ``scan_en`` is low
 =================  ====  =====  ========  =======================================================
 
 Every input is registered before use and every output comes from a register, so no combinational

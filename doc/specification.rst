@@ -283,8 +283,9 @@ Test structure
 
 Every flop except those of the synchronizers is a scan flop, in 16 chains stitched by placement,
 one of them for ``ck_fab``. No chain ends on a synchronizer's first stage. The test enable of every
-clock gate is ``scan_en``. The scan ports stand in the RTL with their outputs tied low until the
-chains are stitched.
+clock gate is ``scan_en``. The scan ports stand in the RTL with their outputs tied low. The stitching step ends each chain
+on an AND gate with ``scan_en``, so that ``scan_out`` stays low outside the shift mode as in the
+RTL, also where a chain ends on a datapath register that has no reset.
 
 In the ``func`` mode both clocks run at their periods and ``scan_en`` is held low. In the ``shift``
 mode both clocks run at 5000 ps and ``scan_en`` is high. Each mode has its own constraints file for

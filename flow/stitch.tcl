@@ -73,6 +73,8 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 lappend chains $flops(ck_fab)
 
 # Wire each chain from its scan_in port through SI and QN to its scan_out port
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set chain 0
 foreach members $chains {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -88,7 +90,19 @@ foreach members $chains {
     set previous [net_of [$inst findITerm QN] "[$inst getName].qn"]
   }
 
-  # Take scan_out from the last flop, through the output's buffer where synthesis put one on the tie
+  # Gate the chain's end with scan_en, so that scan_out stays low outside the shift mode as the RTL's
+  # tie does. A chain can end on a datapath flop without reset, which would leave the port unknown.
+  set last [lindex $members end]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  lassign [$last getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set previous [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $previous
+
+  # Take scan_out from the gate, through the output's buffer where synthesis put one on the tie
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old [$scan_out getNet]
   set driver NULL

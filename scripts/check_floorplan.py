@@ -19,6 +19,7 @@ PINS_WEST = {"N", "FS"}
 PINS_EAST = {"S", "FN"}
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV|CKBUF)")
+OUTPUT_GATE = re.compile(r"^AND2x")
 
 
 def say(text):
@@ -425,7 +426,8 @@ def scan_loads(design, cells, net, depth=0):
             found.append(("PIN", pin))
         elif component in cells and pin == "SI":
             found.append((component, pin))
-        elif component in cells and pin == "A" and PASS_THROUGH.match(cells[component]["master"]) and depth < 32:
+        elif component in cells and pin == "A" and depth < 32 and (
+                PASS_THROUGH.match(cells[component]["master"]) or OUTPUT_GATE.match(cells[component]["master"])):
             output = design["pin_net"].get((component, "Y"))
             if output:
                 found += scan_loads(design, cells, output, depth + 1)

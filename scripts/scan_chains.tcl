@@ -186,6 +186,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   lassign [trace_back [$out_term getNet]] out_kind out_source out_inversions out_cells
 
+  # Pass the AND gate that holds the port low outside the shift mode; its other input must be scan_en
+  set gated 0
+  if {$out_kind eq "pin" && [string match AND2* [[[$out_source getInst] getMaster] getName]]} {
+    set gate [$out_source getInst]
+    lassign [trace_back [[$gate findITerm B] getNet]] enable_kind enable_source
+    if {$enable_kind eq "port" && $enable_source eq "scan_en"} {
+      set gated 1
+    } else {
+      finding "$port_out is gated by [plain_name $gate] with $enable_kind $enable_source, not scan_en"
+    }
+    lassign [trace_back [[$gate findITerm A] getNet]] out_kind out_source inversions cells
+    incr out_inversions $inversions
+    incr out_cells $cells
+  }
+  if {!$gated} {
+    finding "$port_out is not held low by scan_en outside the shift mode"
+  }
+
   if {![info exists head($chain)]} {
     finding "$port_in drives no scan input"
     continue
