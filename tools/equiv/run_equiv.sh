@@ -34,15 +34,16 @@ case $netlist in
     ;;
 esac
 
-# Write the reference and the candidate without the scan outputs
+# Write the reference; scan_out is compared too, since with scan_en held low the stitched netlist
+# holds it low as the RTL's tie does
 echo "equiv: reference of the RTL"
 lib_options=""
 for library in $libraries; do
   lib_options="$lib_options --lib $library"
 done
-gatesyn ref --top $top $lib_options --remove-port scan_out --findings "$inputs/ref.findings" \
+gatesyn ref --top $top $lib_options --findings "$inputs/ref.findings" \
   -o "$inputs/ref.v" "$@" > "$folder/ref.log" 2>&1 || { tail -20 "$folder/ref.log"; fail "cannot write the reference"; }
-python3 tools/equiv/drop_port.py $top scan_out "$netlist" "$inputs/net.v" || fail "cannot copy $netlist"
+cp "$netlist" "$inputs/net.v" || fail "cannot copy $netlist"
 
 # Let an x of the reference take either value where the findings show one
 golden_x=free
