@@ -41,3 +41,30 @@ equiv-broken:
 	else \
 	  echo "PASS equiv-broken: the broken netlist failed"; \
 	fi
+
+# Surviving mutants of the sign-off draw that no input can bring to an output, proved against the frozen
+# RTL. Mutants 29, 94 and 105 are known to the script too, but end without an answer.
+MUTANT_DIR ?= $(BUILD)/equiv/mutants
+MUTANTS    ?= 20
+
+.PHONY: equiv-mutants equiv-mutants-broken
+
+equiv-mutants:
+	for mutant in $(MUTANTS); do \
+	  EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=600 tools/equiv/mutant.sh $$mutant $(MUTANT_DIR)/$$mutant $(RTL_FILES) \
+	    || exit 1; \
+	done
+
+# See each proof fail on a mutant of the same logic that changes the carriers
+equiv-mutants-broken:
+	mkdir -p $(MUTANT_DIR)
+	for mutant in $(MUTANTS); do \
+	  EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=600 tools/equiv/mutant.sh $$mutant-check $(MUTANT_DIR)/$$mutant-check \
+	    $(RTL_FILES) > $(MUTANT_DIR)/$$mutant-check.log 2>&1; \
+	  grep "^equiv: eqcheck exit" $(MUTANT_DIR)/$$mutant-check.log; \
+	  if grep -q "^equiv: eqcheck exit 1 " $(MUTANT_DIR)/$$mutant-check.log; then \
+	    echo "PASS equiv-mutants-broken: the proof of $$mutant found the difference of $$mutant-check"; \
+	  else \
+	    echo "FAIL equiv-mutants-broken: the proof of $$mutant did not find the difference of $$mutant-check"; exit 1; \
+	  fi; \
+	done
