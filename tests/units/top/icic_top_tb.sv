@@ -185,6 +185,52 @@ module icic_top_tb;
     end
   end
 
+  // Count the edges of each core unit's gated clock in a window where the block stands idle. The
+  // gates open only while a unit is started, busy or in reset, so an edge there is a gate held open.
+  localparam int UNITS = 12;
+  localparam string UNIT_NAMES [UNITS] = '{"core_link", "sample_in", "path_in", "sequencer", "fitter", "impulse",
+                                           "copy", "fft", "weight", "equalizer", "car_out", "regen"};
+  logic        idle_window = 1'b0;
+  logic [UNITS-1:0] unit_clocks;
+  int          idle_edges [UNITS];
+
+  assign unit_clocks = {dut.u_regen.u_clock_gate.gated_clk, dut.u_car_out.u_clock_gate.gated_clk,
+                        dut.u_equalizer.u_clock_gate.gated_clk, dut.u_weight.u_clock_gate.gated_clk,
+                        dut.u_fft.u_clock_gate.gated_clk, dut.u_copy.u_clock_gate.gated_clk,
+                        dut.u_impulse.u_clock_gate.gated_clk, dut.u_fitter.u_clock_gate.gated_clk,
+                        dut.u_sequencer.u_clock_gate.gated_clk, dut.u_path_in.u_clock_gate.gated_clk,
+                        dut.u_sample_in.u_clock_gate.gated_clk, dut.u_core_link.u_link_gate.gated_clk};
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_gate
+    always @(posedge unit_clocks[unit]) begin
+      if (idle_window) begin
+        idle_edges[unit]++;
+      end
+    end
+  end
+
+  task automatic check_idle_gates(input int cycles);
+    int opened;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      idle_edges[unit] = 0;
+    end
+    idle_window = 1'b1;
+    wait_core(cycles);
+    idle_window = 1'b0;
+    opened = 0;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (idle_edges[unit] != 0) begin
+        $display("ERROR: the clock gate of u_%s opened %0d times in %0d idle cycles", UNIT_NAMES[unit],
+                 idle_edges[unit], cycles);
+        opened++;
+      end
+    end
+    errors = errors + opened;
+    if (opened == 0) begin
+      $display("cycle %0d: every unit's clock gate stayed closed for %0d idle cycles", cycle, cycles);
+    end
+  endtask
+
   // stop a hung run
   always @(posedge ck_core) begin
     if (cycle > timeout_cycles) begin
@@ -361,7 +407,8 @@ module icic_top_tb;
     ahb_write(REG_COMMAND, 32'd2);
 
     wait (carrier_index >= carrier_count);
-    wait_core(200);
+    wait_core(100);
+    check_idle_gates(100);
     if (test_name == "reset") begin
       expect_register(REG_EVENTS, 32'hF, 32'h8, "EVENTS");
     end else begin
