@@ -119,3 +119,9 @@ min = 3
 [[goal]]
 figure = "bench_paths"
 min = 256
+
+# outline fixed at RTL freeze: 62% starting utilization at 1.3:1, die 444.42 x 342.36 um
+[[goal]]
+figure = "die_area_um2"
+min = 152100
+max = 152200
