@@ -2,6 +2,7 @@
 # Testbench case generator
 
 import argparse
+import copy
 import os
 import sys
 import zlib
@@ -22,6 +23,22 @@ LONG_DELAYS = (4095, 1000, 8191)
 LIST_LENGTHS = (96, 16, 64, 80)
 STATIC_GAINS = (-16384, -16384j, 16384, 16382j)
 
+# Saturation of the transform. The last symbol of fab_reset runs on a static channel of 16 strong
+# paths, carries one carrier value throughout and has two tones (bin, full scales, phase) added to
+# its samples. The last symbol of qam16 carries 16-QAM corners that follow two tones in time, so
+# that its decisions add up in phase in the inverse transform, and its channel runs at half
+# amplitude, which clips fewer of the peaks that this gives. The values come from a search over
+# the saturation points that the model reports.
+STRESS_DELAYS = (7, 423, 1047, 1143, 2071, 2567, 2839, 2871, 4087, 4263, 4391, 5127, 5543, 7239, 7383, 7463)
+STRESS_GAINS = (-20889 + 32564j, -27626 + 24486j, -30169 - 23758j, 20933 - 20345j, -22100 + 27529j,
+                -32278 + 29810j, -20695 + 31205j, 32048 - 25934j, -30053 + 26737j, -25982 + 30412j,
+                -26675 + 30087j, -31028 - 21925j, -32585 + 21424j, -26410 - 23521j, -30605 - 24149j,
+                24645 - 20160j)
+STRESS_TONES = ((6462, 1.35, 3.26), (5641, 1.92, 2.91))
+STRESS_VALUE = (1 + 1j) / np.sqrt(2)
+CORNER_SCALE = 0.5
+CORNER_TONES = ((6515, 0.85, 0.69), (905, 0.81, 6.15))
+
 NAMES = {m.QPSK: "QPSK", m.QAM16: "16-QAM", m.QAM64: "64-QAM", m.QAM256: "256-QAM"}
 
 
@@ -41,6 +58,8 @@ class Case:
         self.sample_counts = [m.N] * count
         self.channel_of = [0] * count
         self.silent = ()
+        self.stressed = ()
+        self.cornered = ()
 
 
 def stream(count, breaks=()):
@@ -55,7 +74,8 @@ def case_table():
              "without iterations, and the run may stop after symbol 1",
              4, 256, 3, m.QAM256, stream(4)[:3]),
         Case("qpsk", "QPSK decisions, flush after symbol 1", 2, 16, 1, m.QPSK, stream(2)),
-        Case("qam16", "16-QAM decisions, flush after symbol 1", 2, 16, 1, m.QAM16, stream(2)),
+        Case("qam16", "16-QAM decisions, symbol 1 on corners that saturate the inverse transform, flush "
+             "after symbol 1", 2, 16, 1, m.QAM16, stream(2)),
         Case("qam64", "64-QAM decisions, flush after symbol 1", 2, 16, 1, m.QAM64, stream(2)),
         Case("stalls", "random back-pressure on every port, flush after symbol 2", 3, 32, 1, m.QAM256, stream(3)),
         Case("lists", "tracks that appear, end and fall beyond a shorter list, with list lengths "
@@ -64,7 +84,7 @@ def case_table():
              "complete, list 6 waiting), flush after symbols 3 and 7",
              8, 32, 0, m.QAM16, [(2, True, False), (3, False, True), (6, True, False), (7, False, True)]),
         Case("fab_reset", "fabric reset during the processing of symbol 0, then the set rewritten and applied, "
-             "flush after symbol 2",
+             "symbol 2 on a channel and with tones that saturate the transform, flush after symbol 2",
              3, 16, 1, m.QPSK, stream(3)),
         Case("flush", "two streams (symbols 0..3 and 4..5) on different channels with a flush after each, the "
              "second on a static channel that takes the impulse transform to -32767 and ending on a symbol "
@@ -85,6 +105,8 @@ def case_table():
     table["flush"].lengths[4] = len(STATIC_GAINS)
     table["flush"].lengths[5] = 1
     table["flush"].silent = (5,)
+    table["fab_reset"].stressed = (2,)
+    table["qam16"].cornered = (1,)
     table["framing"].sample_counts = [m.N, 5001, m.N, m.N + 100, m.N]
     table["config"].constellations = [m.QAM16, m.QAM64]
     table["config"].first = 1000
@@ -98,6 +120,36 @@ def static_channel(channel):
     channel.amplitude = np.array(STATIC_GAINS, dtype=complex) / 16384
     channel.frequency = np.zeros(len(STATIC_GAINS))
     return channel
+
+
+def stress_channel():
+    """Static channel of the saturation symbol, drawn apart from the case's generator."""
+    channel = Channel(np.random.default_rng(0), len(STRESS_DELAYS), 0.0, SPREAD, (), delays=STRESS_DELAYS)
+    channel.amplitude = np.array(STRESS_GAINS, dtype=complex) / 16384
+    channel.frequency = np.zeros(len(STRESS_DELAYS))
+    return channel
+
+
+def tones(terms):
+    n = np.arange(m.N)
+    return sum(amplitude * 2047 * np.exp(1j * (2 * np.pi * frequency * n / m.N + phase))
+               for frequency, amplitude, phase in terms)
+
+
+def add_tones(samples, terms):
+    """Samples with full-scale tones on top, clipped to 12 bits again."""
+    wave = tones(terms)
+    return np.stack([np.clip(samples[0] + np.round(wave.real), -2048, 2047),
+                     np.clip(samples[1] + np.round(wave.imag), -2048, 2047)]).astype(np.int64)
+
+
+def corners(sent, constellation, first=688, last=7504):
+    """Carriers on the constellation's corners, with the signs of two tones in time."""
+    level = (m.LEVEL_COUNT[constellation] - 1) / np.sqrt(m.LEVEL_NORM[constellation])
+    wave = tones(CORNER_TONES)
+    sent = sent.copy()
+    sent[first:last + 1] = (level * (np.sign(wave.real) + 1j * np.sign(wave.imag)))[first:last + 1]
+    return sent
 
 
 def lists_activity(lengths, tracks):
@@ -120,17 +172,27 @@ def build(case):
                 for _ in range(max(case.channel_of) + 1)]
     if case.name == "flush":
         channels[1] = static_channel(channels[1])
+    stress = stress_channel()
     active = lists_activity(case.lengths, case.paths) if case.name == "lists" else None
 
     symbols, lists, values = [], [], []
     for j in range(case.count):
-        channel = channels[case.channel_of[j]]
+        channel = stress if j in case.stressed else channels[case.channel_of[j]]
+        if j in case.cornered:
+            channel = copy.copy(channel)
+            channel.amplitude = channel.amplitude * CORNER_SCALE
         mask = active[j] if active is not None else None
         entries = channel.entries(j, PERIOD, mask)[: case.lengths[j]]
         if j in case.silent:
             entries = np.zeros((1, 3), dtype=np.int64)
         sent = carriers(rng, case.constellations[j])
+        if j in case.stressed:
+            sent[case.first:case.last + 1] = STRESS_VALUE
+        if j in case.cornered:
+            sent = corners(sent, case.constellations[j], case.first, case.last)
         samples = receive(transmit(sent), channel, j, rng, SNR_DB, PERIOD, mask)
+        if j in case.stressed:
+            samples = add_tones(samples, STRESS_TONES)
         symbols.append(samples)
         lists.append(entries)
         values.append(sent)
@@ -315,6 +377,17 @@ def write_readme(root, table):
         % ", ".join("(%d, %d)" % (complex(gain).real, complex(gain).imag) for gain in STATIC_GAINS),
         "then forms exactly -32767 in the real part of its second output (position 1, bin 2048), one above the",
         "saturation bound. List 5 is one zero-gain entry.",
+        "In ``fab_reset`` symbol 2 runs on a static channel of %d paths whose gains are between 20160 and"
+        % len(STRESS_DELAYS),
+        "32585 in each part, carries (1 + j)/sqrt(2) on every carrier and has two tones of %s full scales"
+        % " and ".join("%.2f" % amplitude for _, amplitude, _ in STRESS_TONES),
+        "(bins %s) added to its samples. In ``qam16`` symbol 1 carries only the 16-QAM corners, with the"
+        % " and ".join(str(frequency) for frequency, _, _ in STRESS_TONES),
+        "signs of two tones across the carriers (%s cycles in %d carriers), so that its decisions add up"
+        % (" and ".join(str(frequency) for frequency, _, _ in CORNER_TONES), m.N),
+        "in phase, and its channel runs at half amplitude. Together these symbols take every output of the",
+        "transform's butterfly beyond both saturation bounds in both parts. Run ``python3",
+        "model/saturation.py`` for the points that the cases reach.",
         "In ``framing`` symbol 1 is cut after 5001 samples and symbol 3 runs on to 8292 samples, which",
         "repeat its first 100 samples.",
         "",

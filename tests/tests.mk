@@ -10,9 +10,11 @@ test: test-signoff test-model test-cases test-units test-checks
 test-signoff:
 	signoff run signoff/icic.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(TEST_DIR)/signoff
 
-# Run the model's own tests and write the unit vectors with their read-back check
+# Run the model's own tests, require every saturation bound of the transform in the cases, and write
+# the unit vectors with their read-back check
 test-model:
 	python3 tests/test_model.py
+	python3 model/saturation.py
 	python3 model/unit_vectors.py --out $(TEST_DIR)/vectors
 
 # Regenerate the committed cases and require them unchanged
