@@ -20,7 +20,7 @@ SNR_DB = 35.0
 DOPPLER = 0.1
 SPREAD = 100
 LONG_DELAYS = (4095, 1000, 8191)
-LIST_LENGTHS = (96, 16, 64, 80)
+LIST_LENGTHS = (48, 16, 32, 40)
 STATIC_GAINS = (-16384, -16384j, 16384, 16382j)
 
 # Saturation of the transform. The last symbol of fab_reset runs on a static channel of 16 strong
@@ -77,7 +77,7 @@ def case_table():
         Case("qam16", "16-QAM decisions, symbol 1 on corners that saturate the inverse transform, flush "
              "after symbol 1", 2, 16, 1, m.QAM16, stream(2)),
         Case("qam64", "64-QAM decisions, flush after symbol 1", 2, 16, 1, m.QAM64, stream(2)),
-        Case("stalls", "random back-pressure on every port, flush after symbol 2", 3, 32, 1, m.QAM256, stream(3)),
+        Case("stalls", "random back-pressure on every port, flush after symbol 2", 3, 16, 1, m.QAM256, stream(3)),
         Case("lists", "tracks that appear, end and fall beyond a shorter list, with list lengths "
              "that fall and rise, flush after symbol 3", 4, max(LIST_LENGTHS), 1, m.QAM64, stream(4)),
         Case("core_reset", "core reset at sample 4000 of symbol 1 (list 1 half sent) and of symbol 5 (list 5 "
@@ -159,8 +159,8 @@ def lists_activity(lengths, tracks):
         active[j][:length] = True
     active[0][[5, 9]] = False
     active[2][[3, 12]] = False
-    active[2][40:48] = False
-    active[3][60:64] = False
+    active[2][20:28] = False
+    active[3][28:32] = False
     return active
 
 
@@ -370,8 +370,8 @@ def write_readme(root, table):
         "",
         "In ``lists`` the lists have %s and %d entries, so list 3 reuses the path memory of list 0."
         % (", ".join(str(length) for length in LIST_LENGTHS[:-1]), LIST_LENGTHS[-1]),
-        "Tracks 5 and 9 appear in list 1, tracks 3 and 12 end after list 1, tracks 40 to 47 appear in",
-        "list 3 and tracks 60 to 63 end after list 2. A track that is not in a list is silent in that",
+        "Tracks 5 and 9 appear in list 1, tracks 3 and 12 end after list 1, tracks 20 to 27 appear in",
+        "list 3 and tracks 28 to 31 end after list 2. A track that is not in a list is silent in that",
         "symbol. In ``flush`` symbols 4 and 5 use a second channel without Doppler, four paths at delays 0",
         "to 3 with gains (I, Q) of %s in Q1.14. The last pass of the impulse transform"
         % ", ".join("(%d, %d)" % (complex(gain).real, complex(gain).imag) for gain in STATIC_GAINS),

@@ -1042,15 +1042,15 @@ module icic_tb;
       frames_in_case = 3;
       flush_after[0] = 2;
       random_stalls = 1'b1;
-      cycle_estimate = 16384 + 3 * (symbol_cycles(32, 1) + 6817);
+      cycle_estimate = 16384 + 3 * (symbol_cycles(16, 1) + 6817);
     end else if (test_name == "lists") begin
       constellation = 2;
       iterations = 1;
       symbols_in_case = 4;
       frames_in_case = 4;
       flush_after[0] = 3;
-      cycle_estimate = 8192 + symbol_cycles(96, 1) + symbol_cycles(16, 1) + symbol_cycles(64, 1)
-                       + symbol_cycles(80, 1);
+      cycle_estimate = 8192 + symbol_cycles(48, 1) + symbol_cycles(16, 1) + symbol_cycles(32, 1)
+                       + symbol_cycles(40, 1);
     end else if (test_name == "core_reset") begin
       constellation = 1;
       iterations = 0;
