@@ -23,17 +23,26 @@ LONG_DELAYS = (4095, 1000, 8191)
 LIST_LENGTHS = (48, 16, 32, 40)
 STATIC_GAINS = (-16384, -16384j, 16384, 16382j)
 
-# Saturation of the transform. The last symbol of fab_reset runs on a static channel of 16 strong
+# Saturation of the transform. The last symbol of fab_reset runs on a static channel of 32 strong
 # paths, carries one carrier value throughout and has two tones (bin, full scales, phase) added to
-# its samples. The last symbol of qam16 carries 16-QAM corners that follow two tones in time, so
-# that its decisions add up in phase in the inverse transform, and its channel runs at half
-# amplitude, which clips fewer of the peaks that this gives. The values come from a search over
-# the saturation points that the model reports.
-STRESS_DELAYS = (7, 423, 1047, 1143, 2071, 2567, 2839, 2871, 4087, 4263, 4391, 5127, 5543, 7239, 7383, 7463)
-STRESS_GAINS = (-20889 + 32564j, -27626 + 24486j, -30169 - 23758j, 20933 - 20345j, -22100 + 27529j,
-                -32278 + 29810j, -20695 + 31205j, 32048 - 25934j, -30053 + 26737j, -25982 + 30412j,
-                -26675 + 30087j, -31028 - 21925j, -32585 + 21424j, -26410 - 23521j, -30605 - 24149j,
-                24645 - 20160j)
+# its samples. Half of the paths come from a search over the saturation points that the model
+# reports. The others are pairs 4096 samples apart with opposite full-scale gains, whose
+# difference passes the bound in the first pass of the impulse transform. The last symbol of qam16
+# carries 16-QAM corners that follow two tones in time, so that its decisions add up in phase in
+# the inverse transform, and its channel runs at half amplitude, which clips fewer of the peaks
+# that this gives.
+SEARCHED_DELAYS = (7, 423, 1047, 1143, 2071, 2567, 2839, 2871, 4087, 4263, 4391, 5127, 5543, 7239, 7383, 7463)
+SEARCHED_GAINS = (-20889 + 32564j, -27626 + 24486j, -30169 - 23758j, 20933 - 20345j, -22100 + 27529j,
+                  -32278 + 29810j, -20695 + 31205j, 32048 - 25934j, -30053 + 26737j, -25982 + 30412j,
+                  -26675 + 30087j, -31028 - 21925j, -32585 + 21424j, -26410 - 23521j, -30605 - 24149j,
+                  24645 - 20160j)
+PAIR_DELAYS = (1024, 5120, 1100, 5196, 1176, 5272, 1252, 5348, 3072, 7168, 3148, 7244, 3224, 7320, 3300, 7396)
+PAIR_GAINS = (32767 + 32767j, -32768 - 32768j, -32768 - 32768j, 32767 + 32767j,
+              32767 - 32768j, -32768 + 32767j, -32768 + 32767j, 32767 - 32768j,
+              32767 + 32767j, -32768 - 32768j, -32768 - 32768j, 32767 + 32767j,
+              32767 - 32768j, -32768 + 32767j, -32768 + 32767j, 32767 - 32768j)
+STRESS_DELAYS = SEARCHED_DELAYS + PAIR_DELAYS
+STRESS_GAINS = SEARCHED_GAINS + PAIR_GAINS
 STRESS_TONES = ((6462, 1.35, 3.26), (5641, 1.92, 2.91))
 STRESS_VALUE = (1 + 1j) / np.sqrt(2)
 CORNER_SCALE = 0.5
@@ -106,6 +115,7 @@ def case_table():
     table["flush"].lengths[5] = 1
     table["flush"].silent = (5,)
     table["fab_reset"].stressed = (2,)
+    table["fab_reset"].lengths[2] = len(STRESS_DELAYS)
     table["qam16"].cornered = (1,)
     table["framing"].sample_counts = [m.N, 5001, m.N, m.N + 100, m.N]
     table["config"].constellations = [m.QAM16, m.QAM64]
@@ -377,12 +387,13 @@ def write_readme(root, table):
         % ", ".join("(%d, %d)" % (complex(gain).real, complex(gain).imag) for gain in STATIC_GAINS),
         "then forms exactly -32767 in the real part of its second output (position 1, bin 2048), one above the",
         "saturation bound. List 5 is one zero-gain entry.",
-        "In ``fab_reset`` symbol 2 runs on a static channel of %d paths whose gains are between 20160 and"
-        % len(STRESS_DELAYS),
-        "32585 in each part, carries (1 + j)/sqrt(2) on every carrier and has two tones of %s full scales"
-        % " and ".join("%.2f" % amplitude for _, amplitude, _ in STRESS_TONES),
-        "(bins %s) added to its samples. In ``qam16`` symbol 1 carries only the 16-QAM corners, with the"
-        % " and ".join(str(frequency) for frequency, _, _ in STRESS_TONES),
+        "In ``fab_reset`` symbol 2 runs on a static channel of %d strong paths, %d pairs of them 4096"
+        % (len(STRESS_DELAYS), len(PAIR_DELAYS) // 2),
+        "samples apart with opposite full-scale gains. It carries (1 + j)/sqrt(2) on every carrier and has",
+        "two tones of %s full scales (bins %s) added to its samples."
+        % (" and ".join("%.2f" % amplitude for _, amplitude, _ in STRESS_TONES),
+           " and ".join(str(frequency) for frequency, _, _ in STRESS_TONES)),
+        "In ``qam16`` symbol 1 carries only the 16-QAM corners, with the",
         "signs of two tones across the carriers (%s cycles in %d carriers), so that its decisions add up"
         % (" and ".join(str(frequency) for frequency, _, _ in CORNER_TONES), m.N),
         "in phase, and its channel runs at half amplitude. Together these symbols take every output of the",

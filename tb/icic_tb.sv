@@ -1071,7 +1071,7 @@ module icic_tb;
       symbols_in_case = 3;
       frames_in_case = 3;
       flush_after[0] = 2;
-      cycle_estimate = 8192 + 3 * symbol_cycles(16, 1);
+      cycle_estimate = 8192 + 2 * symbol_cycles(16, 1) + symbol_cycles(32, 1);
     end else if (test_name == "flush") begin
       constellation = 1;
       iterations = 0;
