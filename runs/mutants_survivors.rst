@@ -107,6 +107,137 @@ bench's own runs (flush, config and registers). The extended idle-port check for
 was seen to pass on the clean RTL only, because every mutation that breaks it also breaks the same
 check at the power-on reset, which comes first.
 
+The four survivors settled
+--------------------------
+
+The mutant check at 4ea0c17 (RTL 130044e, default seed) still caught 28 of 30 and 18 of 20 and left
+survivors 20, 29, 94 and 105. None of them changes a port of the block, and the sign-off bench may
+not reach inside the design, so it cannot fail on them and the sign-off figures still count them.
+Each is now settled either by a unit testbench that sees the changed state or by a proof with the
+equivalence tool that no output changes.
+
+=========  ============================================  ==============================================
+Survivor   Settled by                                    Seen on the mutated copy
+=========  ============================================  ==============================================
+20         proof, ``make equiv-mutants``                 equivalent (exit 0) after 1 s
+29         idle clock gate check, top unit bench         gates of sample and path input open 100 times
+94         idle clock gate check, top unit bench         gate of the path input open 100 times
+105        fitter unit bench                             both fits write the other coefficient macro
+=========  ============================================  ==============================================
+
+**20.** ``tools/equiv/mutant.sh`` copies the RTL into the build folder, applies the mutation to the
+copy and proves it against the frozen files. For 20 it takes the residual writer alone, elaborated
+at the six lanes of the design, with every output of the unit compared, from eight cycles of reset.
+The group start of the writer only moves in steps of six from zero, so the pick that the mutation
+removes is never made. The equivalence tool found the two equal (exit 0) after 1 s. The same script
+fails on a copy that drops the pick of ``hold[3]`` for residual 1 instead of 2 (``20-check``), which
+every later word of a group needs. The tool answered not equal (exit 1) after 1 s, and the top unit
+bench fails on that copy::
+
+    ERROR cycle 106769: carrier 0 is 000f80898f5be, expected 000f809bcf62c
+
+``make equiv-mutants-broken`` repeats that check. The tool's own lines are kept in
+``tools/equiv/mutant_proofs.rst``.
+
+**29 and 94.** The specification opens a unit's clock gate only while the unit is started, busy or
+in reset. The top unit bench (``tests/units/top``) now counts the edges of the twelve gated clocks
+of the core domain for 100 cycles after the last carrier of each run, when every unit is idle, and
+fails on any edge. Its three runs pass on the frozen RTL. The smoke run fails on a copy with 29::
+
+    ERROR: the clock gate of u_sample_in opened 100 times in 100 idle cycles
+    ERROR: the clock gate of u_path_in opened 100 times in 100 idle cycles
+
+and on a copy with 94 with the second line alone. The check reaches inside the design, so it stays
+in the unit bench, which runs on the RTL only and never on a netlist. Proofs were tried too, with
+the reset and the input units kept, every other unit a black box and the RAM pins held at zero
+while a RAM is idle. The equivalence tool ended without an answer for both (exit 2 after 257 s for
+29 and 261 s for 94, of a 300 s budget), having found no relation between the registers that holds
+from reset. On check copies with mutants 100 and 104 of the same draw, which the sign-off bench
+catches, the same jobs answered not equal after 4 s and 3 s.
+
+**105.** The fitter's unit bench changes ``cf_sel`` in the cycle after ``start``, which the
+sequencer never does, and requires the coefficients in the macro chosen at start. On a copy with
+105 it fails both fits::
+
+    coef[0]: 428 of 256 entries differ, 559 cycles
+
+(the count includes the words written into the other macro). A proof with the sequencer and the
+fitter kept ended without an answer (exit 2 after 255 s of 300 s), and two more jobs ended the same
+way. After a core reset the mutant's ``select`` holds the sequencer's reset value while the frozen
+one keeps its last value, and the two agree again at the next start, so the relation that a proof
+needs holds only under a condition. The check copy with mutant 8 answered not equal after 95 s.
+
+Saturation of the transform
+---------------------------
+
+The record of 23 left the transform's saturation bound reached in one butterfly output only.
+``model/saturation.py`` runs every case through the model and takes each pass's butterfly outputs
+before they saturate. For each mode, pass, output, part and sign it reports whether a value goes
+beyond the bound (X) or stands one step inside it (e, 32766 or -32767). It fails unless every
+output of a radix-4 pass goes beyond both bounds in both parts, since those 16 comparisons are the
+butterfly's saturation logic. ``make test-model`` runs it. It fails on the cases before this change
+and on the qpsk and flush cases alone.
+
+Two symbols were changed and no run gained a symbol. Symbol 2 of fab_reset runs on a static channel
+of 32 strong paths, 16 of them found by a search over the points that the script reports and 16 in
+pairs 4096 samples apart with opposite full-scale gains. It carries one carrier value and has two
+full-scale tones added to its samples. Symbol 1 of qam16 carries only 16-QAM corners, with the signs
+of two tones across the carriers, on the case's channel at half amplitude. The details are in the
+cases' README. The runs pass on the RTL, so its saturation agrees with the model's at every point
+reached.
+
+=======================================  ===========  ==========
+Figure                                   Before       After
+=======================================  ===========  ==========
+points beyond the bound, of 312          1            176
+comparisons beyond the bound, of 16      1            16
+comparisons one step inside, of 16       2            10
+=======================================  ===========  ==========
+
+The script's table for the cases of this record (outputs re+ re- im+ im-)::
+
+    signal   pass 0  radix 2  ....  ....
+    signal   pass 1  radix 4  XXXX  ....  ....  ....
+    signal   pass 2  radix 4  ....  XXXX  ....  XXXX
+    signal   pass 3  radix 4  XXXX  XXXX  XXXX  ....
+    signal   pass 4  radix 4  XXXX  XXXX  XXXX  ....
+    signal   pass 5  radix 4  XXXX  XXXX  XXXX  XXXX
+    signal   pass 6  radix 4  ...X  .XX.  XXXX  XXXX
+    impulse  pass 0  radix 2  ....  XXXX
+    impulse  pass 1  radix 4  XXX.  XXXe  XXXX  XXXX
+    impulse  pass 2  radix 4  XXXX  XXXX  XXXX  XXXX
+    impulse  pass 3  radix 4  XXXX  XXXX  XXXX  XXXX
+    impulse  pass 4  radix 4  XXXX  XXXX  XXXX  XXXX
+    impulse  pass 5  radix 4  XXXX  XXXX  XXXX  XXXX
+    impulse  pass 6  radix 4  XXXX  XXXX  XXXX  XXXX
+    inverse  pass 0  radix 4  ....  ....  ....  ....
+    inverse  pass 1  radix 4  ....  ....  ....  ....
+    inverse  pass 2  radix 4  ....  ....  ....  ....
+    inverse  pass 3  radix 4  ....  ....  ....  ....
+    inverse  pass 4  radix 4  XXXX  ....  XXXX  ....
+    inverse  pass 5  radix 4  ....  .XXX  ....  .X.X
+    inverse  pass 6  radix 2  .X..  .X..
+    points beyond the bound: 176 of 312; comparisons reached: 16 of 16, at one step inside: 10 of 16
+
+These points are not reached by any case:
+
+* Output 0 of the first forward pass (radix 2) in the signal and impulse transforms is half the sum
+  of two 16-bit values and cannot pass either bound.
+* Output 1 of the first signal pass needs two inputs near full scale with opposite signs. Eight
+  times a 12-bit sample stays within 16,384, so only a residual can give them, and no residual of
+  the cases comes near full scale.
+* Inverse passes 0 to 2 cannot pass the bound for any input. A decision is at most 4712 in each
+  part (the outer 256-QAM level), which bounds these passes at 4712, 13,328 and 26,656.
+* Inverse pass 3 is bounded at 32,763 with QPSK decisions, so it needs the decisions of 64 carriers
+  in phase in a larger constellation. The corner symbol of qam16 reaches passes 4 to 6 only, because
+  its peaks are clipped.
+* The other 60 points (2 of impulse pass 1, 33 of signal passes 1 to 6, 19 of inverse passes 4 and
+  5 and 6 of the last inverse pass) need other phases of a saturating symbol. A further symbol would
+  add about 110,000 cycles to a run, and every comparison is reached already.
+
+A mutation of a low bit of a bound, as 23 was, is caught only where a value stands one step inside
+that bound, which 10 of the 16 comparisons now see.
+
 Run time of the bench
 ---------------------
 
@@ -157,3 +288,51 @@ The bench check's own notes were::
 The 40 s bar is met on a lightly loaded machine only. The workload alone takes 14 to 20 s, and it
 cannot be shortened further without measuring less than a full symbol of 256 paths and three
 iterations.
+
+Shorter lists and stalls runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more runs were shortened without dropping what they test. The lists case runs lists of 48, 16,
+32 and 40 entries instead of 96, 16, 64 and 80, with the tracks that appear and end moved into the
+shorter lists (20 to 27 appear in list 3, 28 to 31 end after list 2). The lengths still fall and
+rise, tracks of list 0 still fall beyond list 1, and list 3 still reuses the memory of the longer
+list 0. The stalls case runs 16 paths instead of 32 under the same random back-pressure. Lists of
+256 entries stay in the workload, and the lists case keeps all three long delays. The saturation
+symbol of fab_reset adds 21,920 cycles to that run.
+
+The times below are the least CPU seconds of three runs of each bench, before (bench and cases of
+4ea0c17) and after (3798a92), taken in turn on one machine. Other jobs shared it (load 4 to 9), and
+runs whose cycles did not change still moved by up to 0.2 s between the two sides.
+
+==========  ==============  ==============  =========  =========
+Run         Cycles before   Cycles after    Before s   After s
+==========  ==============  ==============  =========  =========
+workload    1,265,795       1,265,795       11.63      11.39
+lists       694,763         530,365         4.90       3.19
+stalls      427,229         357,705         2.56       1.72
+fab_reset   326,450         348,370         1.62       1.83
+flush       288,349         288,349         1.03       1.06
+core_reset  239,760         239,760         0.86       0.83
+qpsk        221,161         221,161         1.11       1.06
+qam16       221,161         221,161         1.15       1.08
+qam64       221,161         221,161         1.09       1.06
+config      219,529         219,529         1.06       1.04
+framing     154,538         154,538         0.55       0.55
+registers   3,825           3,825           0.01       0.01
+total       4,283,721       4,071,719       27.6       24.8
+==========  ==============  ==============  =========  =========
+
+The sign-off bench check gave no note on its 40 s in either run, and its coverage and mutant figures
+did not fall.
+
+==================  ===========================  ===========================
+Figure              4ea0c17                      4bf6a32
+==================  ===========================  ===========================
+lines               99.61% (3330 of 3343)        99.61% (3330 of 3343)
+branches            99.36% (2003 of 2016)        99.40% (2004 of 2016)
+all modules         28 of 30                     28 of 30
+control logic       18 of 20                     18 of 20
+==================  ===========================  ===========================
+
+The branch gained is the channel state's clamp at the largest exponent of the equalizer, which the
+saturation symbol reaches.
