@@ -28,9 +28,9 @@ STATIC_GAINS = (-16384, -16384j, 16384, 16382j)
 # its samples. Half of the paths come from a search over the saturation points that the model
 # reports. The others are pairs 4096 samples apart with opposite full-scale gains, whose
 # difference passes the bound in the first pass of the impulse transform. The last symbol of qam16
-# carries 16-QAM corners that follow two tones in time, so that its decisions add up in phase in
-# the inverse transform, and its channel runs at half amplitude, which clips fewer of the peaks
-# that this gives.
+# carries 16-QAM corners that follow two tones across the carriers, so that its decisions add up
+# in phase in the inverse transform, and its channel runs at half amplitude, which clips fewer of
+# the peaks that this gives.
 SEARCHED_DELAYS = (7, 423, 1047, 1143, 2071, 2567, 2839, 2871, 4087, 4263, 4391, 5127, 5543, 7239, 7383, 7463)
 SEARCHED_GAINS = (-20889 + 32564j, -27626 + 24486j, -30169 - 23758j, 20933 - 20345j, -22100 + 27529j,
                   -32278 + 29810j, -20695 + 31205j, 32048 - 25934j, -30053 + 26737j, -25982 + 30412j,
@@ -154,7 +154,7 @@ def add_tones(samples, terms):
 
 
 def corners(sent, constellation, first=688, last=7504):
-    """Carriers on the constellation's corners, with the signs of two tones in time."""
+    """Carriers on the constellation's corners, with the signs of two tones across the carriers."""
     level = (m.LEVEL_COUNT[constellation] - 1) / np.sqrt(m.LEVEL_NORM[constellation])
     wave = tones(CORNER_TONES)
     sent = sent.copy()
