@@ -335,4 +335,5 @@ control logic       18 of 20                     18 of 20
 ==================  ===========================  ===========================
 
 The branch gained is the channel state's clamp at the largest exponent of the equalizer, which the
-saturation symbol reaches.
+saturation symbol reaches. ``make test`` passed at 1dd1f71 with the same figures, and its sign-off
+bench check measured 31 s for the twelve runs.
