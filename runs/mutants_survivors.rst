@@ -152,7 +152,7 @@ in the unit bench, which runs on the RTL only and never on a netlist. Proofs wer
 the reset and the input units kept, every other unit a black box and the RAM pins held at zero
 while a RAM is idle. The equivalence tool ended without an answer for both (exit 2 after 257 s for
 29 and 261 s for 94, of a 300 s budget), having found no relation between the registers that holds
-from reset. On check copies with mutants 100 and 104 of the same draw, which the sign-off bench
+from reset. With a budget of 1200 s the job for 94 gave up the same way after 735 s. On check copies with mutants 100 and 104 of the same draw, which the sign-off bench
 catches, the same jobs answered not equal after 4 s and 3 s.
 
 **105.** The fitter's unit bench changes ``cf_sel`` in the cycle after ``start``, which the
