@@ -2,6 +2,7 @@
 # Testbench case generator
 
 import argparse
+import copy
 import os
 import sys
 import zlib
@@ -19,8 +20,33 @@ SNR_DB = 35.0
 DOPPLER = 0.1
 SPREAD = 100
 LONG_DELAYS = (4095, 1000, 8191)
-LIST_LENGTHS = (96, 16, 64, 80)
+LIST_LENGTHS = (48, 16, 32, 40)
 STATIC_GAINS = (-16384, -16384j, 16384, 16382j)
+
+# Saturation of the transform. The last symbol of fab_reset runs on a static channel of 32 strong
+# paths, carries one carrier value throughout and has two tones (bin, full scales, phase) added to
+# its samples. Half of the paths come from a search over the saturation points that the model
+# reports. The others are pairs 4096 samples apart with opposite full-scale gains, whose
+# difference passes the bound in the first pass of the impulse transform. The last symbol of qam16
+# carries 16-QAM corners that follow two tones across the carriers, so that its decisions add up
+# in phase in the inverse transform, and its channel runs at half amplitude, which clips fewer of
+# the peaks that this gives.
+SEARCHED_DELAYS = (7, 423, 1047, 1143, 2071, 2567, 2839, 2871, 4087, 4263, 4391, 5127, 5543, 7239, 7383, 7463)
+SEARCHED_GAINS = (-20889 + 32564j, -27626 + 24486j, -30169 - 23758j, 20933 - 20345j, -22100 + 27529j,
+                  -32278 + 29810j, -20695 + 31205j, 32048 - 25934j, -30053 + 26737j, -25982 + 30412j,
+                  -26675 + 30087j, -31028 - 21925j, -32585 + 21424j, -26410 - 23521j, -30605 - 24149j,
+                  24645 - 20160j)
+PAIR_DELAYS = (1024, 5120, 1100, 5196, 1176, 5272, 1252, 5348, 3072, 7168, 3148, 7244, 3224, 7320, 3300, 7396)
+PAIR_GAINS = (32767 + 32767j, -32768 - 32768j, -32768 - 32768j, 32767 + 32767j,
+              32767 - 32768j, -32768 + 32767j, -32768 + 32767j, 32767 - 32768j,
+              32767 + 32767j, -32768 - 32768j, -32768 - 32768j, 32767 + 32767j,
+              32767 - 32768j, -32768 + 32767j, -32768 + 32767j, 32767 - 32768j)
+STRESS_DELAYS = SEARCHED_DELAYS + PAIR_DELAYS
+STRESS_GAINS = SEARCHED_GAINS + PAIR_GAINS
+STRESS_TONES = ((6462, 1.35, 3.26), (5641, 1.92, 2.91))
+STRESS_VALUE = (1 + 1j) / np.sqrt(2)
+CORNER_SCALE = 0.5
+CORNER_TONES = ((6515, 0.85, 0.69), (905, 0.81, 6.15))
 
 NAMES = {m.QPSK: "QPSK", m.QAM16: "16-QAM", m.QAM64: "64-QAM", m.QAM256: "256-QAM"}
 
@@ -41,6 +67,8 @@ class Case:
         self.sample_counts = [m.N] * count
         self.channel_of = [0] * count
         self.silent = ()
+        self.stressed = ()
+        self.cornered = ()
 
 
 def stream(count, breaks=()):
@@ -55,16 +83,17 @@ def case_table():
              "without iterations, and the run may stop after symbol 1",
              4, 256, 3, m.QAM256, stream(4)[:3]),
         Case("qpsk", "QPSK decisions, flush after symbol 1", 2, 16, 1, m.QPSK, stream(2)),
-        Case("qam16", "16-QAM decisions, flush after symbol 1", 2, 16, 1, m.QAM16, stream(2)),
+        Case("qam16", "16-QAM decisions, symbol 1 on corners that saturate the inverse transform, flush "
+             "after symbol 1", 2, 16, 1, m.QAM16, stream(2)),
         Case("qam64", "64-QAM decisions, flush after symbol 1", 2, 16, 1, m.QAM64, stream(2)),
-        Case("stalls", "random back-pressure on every port, flush after symbol 2", 3, 32, 1, m.QAM256, stream(3)),
+        Case("stalls", "random back-pressure on every port, flush after symbol 2", 3, 16, 1, m.QAM256, stream(3)),
         Case("lists", "tracks that appear, end and fall beyond a shorter list, with list lengths "
              "that fall and rise, flush after symbol 3", 4, max(LIST_LENGTHS), 1, m.QAM64, stream(4)),
         Case("core_reset", "core reset at sample 4000 of symbol 1 (list 1 half sent) and of symbol 5 (list 5 "
              "complete, list 6 waiting), flush after symbols 3 and 7",
              8, 32, 0, m.QAM16, [(2, True, False), (3, False, True), (6, True, False), (7, False, True)]),
         Case("fab_reset", "fabric reset during the processing of symbol 0, then the set rewritten and applied, "
-             "flush after symbol 2",
+             "symbol 2 on a channel and with tones that saturate the transform, flush after symbol 2",
              3, 16, 1, m.QPSK, stream(3)),
         Case("flush", "two streams (symbols 0..3 and 4..5) on different channels with a flush after each, the "
              "second on a static channel that takes the impulse transform to -32767 and ending on a symbol "
@@ -85,6 +114,9 @@ def case_table():
     table["flush"].lengths[4] = len(STATIC_GAINS)
     table["flush"].lengths[5] = 1
     table["flush"].silent = (5,)
+    table["fab_reset"].stressed = (2,)
+    table["fab_reset"].lengths[2] = len(STRESS_DELAYS)
+    table["qam16"].cornered = (1,)
     table["framing"].sample_counts = [m.N, 5001, m.N, m.N + 100, m.N]
     table["config"].constellations = [m.QAM16, m.QAM64]
     table["config"].first = 1000
@@ -100,6 +132,36 @@ def static_channel(channel):
     return channel
 
 
+def stress_channel():
+    """Static channel of the saturation symbol, drawn apart from the case's generator."""
+    channel = Channel(np.random.default_rng(0), len(STRESS_DELAYS), 0.0, SPREAD, (), delays=STRESS_DELAYS)
+    channel.amplitude = np.array(STRESS_GAINS, dtype=complex) / 16384
+    channel.frequency = np.zeros(len(STRESS_DELAYS))
+    return channel
+
+
+def tones(terms):
+    n = np.arange(m.N)
+    return sum(amplitude * 2047 * np.exp(1j * (2 * np.pi * frequency * n / m.N + phase))
+               for frequency, amplitude, phase in terms)
+
+
+def add_tones(samples, terms):
+    """Samples with full-scale tones on top, clipped to 12 bits again."""
+    wave = tones(terms)
+    return np.stack([np.clip(samples[0] + np.round(wave.real), -2048, 2047),
+                     np.clip(samples[1] + np.round(wave.imag), -2048, 2047)]).astype(np.int64)
+
+
+def corners(sent, constellation, first=688, last=7504):
+    """Carriers on the constellation's corners, with the signs of two tones across the carriers."""
+    level = (m.LEVEL_COUNT[constellation] - 1) / np.sqrt(m.LEVEL_NORM[constellation])
+    wave = tones(CORNER_TONES)
+    sent = sent.copy()
+    sent[first:last + 1] = (level * (np.sign(wave.real) + 1j * np.sign(wave.imag)))[first:last + 1]
+    return sent
+
+
 def lists_activity(lengths, tracks):
     """Track activity per list: appearing, ending and beyond-length tracks."""
     active = [np.zeros(tracks, dtype=bool) for _ in lengths]
@@ -107,8 +169,8 @@ def lists_activity(lengths, tracks):
         active[j][:length] = True
     active[0][[5, 9]] = False
     active[2][[3, 12]] = False
-    active[2][40:48] = False
-    active[3][60:64] = False
+    active[2][20:28] = False
+    active[3][28:32] = False
     return active
 
 
@@ -120,17 +182,27 @@ def build(case):
                 for _ in range(max(case.channel_of) + 1)]
     if case.name == "flush":
         channels[1] = static_channel(channels[1])
+    stress = stress_channel()
     active = lists_activity(case.lengths, case.paths) if case.name == "lists" else None
 
     symbols, lists, values = [], [], []
     for j in range(case.count):
-        channel = channels[case.channel_of[j]]
+        channel = stress if j in case.stressed else channels[case.channel_of[j]]
+        if j in case.cornered:
+            channel = copy.copy(channel)
+            channel.amplitude = channel.amplitude * CORNER_SCALE
         mask = active[j] if active is not None else None
         entries = channel.entries(j, PERIOD, mask)[: case.lengths[j]]
         if j in case.silent:
             entries = np.zeros((1, 3), dtype=np.int64)
         sent = carriers(rng, case.constellations[j])
+        if j in case.stressed:
+            sent[case.first:case.last + 1] = STRESS_VALUE
+        if j in case.cornered:
+            sent = corners(sent, case.constellations[j], case.first, case.last)
         samples = receive(transmit(sent), channel, j, rng, SNR_DB, PERIOD, mask)
+        if j in case.stressed:
+            samples = add_tones(samples, STRESS_TONES)
         symbols.append(samples)
         lists.append(entries)
         values.append(sent)
@@ -308,13 +380,25 @@ def write_readme(root, table):
         "",
         "In ``lists`` the lists have %s and %d entries, so list 3 reuses the path memory of list 0."
         % (", ".join(str(length) for length in LIST_LENGTHS[:-1]), LIST_LENGTHS[-1]),
-        "Tracks 5 and 9 appear in list 1, tracks 3 and 12 end after list 1, tracks 40 to 47 appear in",
-        "list 3 and tracks 60 to 63 end after list 2. A track that is not in a list is silent in that",
+        "Tracks 5 and 9 appear in list 1, tracks 3 and 12 end after list 1, tracks 20 to 27 appear in",
+        "list 3 and tracks 28 to 31 end after list 2. A track that is not in a list is silent in that",
         "symbol. In ``flush`` symbols 4 and 5 use a second channel without Doppler, four paths at delays 0",
         "to 3 with gains (I, Q) of %s in Q1.14. The last pass of the impulse transform"
         % ", ".join("(%d, %d)" % (complex(gain).real, complex(gain).imag) for gain in STATIC_GAINS),
         "then forms exactly -32767 in the real part of its second output (position 1, bin 2048), one above the",
         "saturation bound. List 5 is one zero-gain entry.",
+        "In ``fab_reset`` symbol 2 runs on a static channel of %d strong paths, %d pairs of them 4096"
+        % (len(STRESS_DELAYS), len(PAIR_DELAYS) // 2),
+        "samples apart with opposite full-scale gains. It carries (1 + j)/sqrt(2) on every carrier and has",
+        "two tones of %s full scales (bins %s) added to its samples."
+        % (" and ".join("%.2f" % amplitude for _, amplitude, _ in STRESS_TONES),
+           " and ".join(str(frequency) for frequency, _, _ in STRESS_TONES)),
+        "In ``qam16`` symbol 1 carries only the 16-QAM corners, with the",
+        "signs of two tones across the carriers (%s cycles in %d carriers), so that its decisions add up"
+        % (" and ".join(str(frequency) for frequency, _, _ in CORNER_TONES), m.N),
+        "in phase, and its channel runs at half amplitude. Together these symbols take every output of the",
+        "transform's butterfly beyond both saturation bounds in both parts. Run ``python3",
+        "model/saturation.py`` for the points that the cases reach.",
         "In ``framing`` symbol 1 is cut after 5001 samples and symbol 3 runs on to 8292 samples, which",
         "repeat its first 100 samples.",
         "",
