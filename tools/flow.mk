@@ -3,3 +3,7 @@
 RUN_SYNTH = $(SYNTH) tools/synth.tcl
 RUN_PNR   = $(PNR) -exit -no_init -no_splash -threads 6
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
+
+# Hand-off views, on four threads
+VIEW_THREADS ?= 4
+RUN_VIEWS = $(PNR) -exit -no_init -no_splash -threads $(VIEW_THREADS)
