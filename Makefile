@@ -11,7 +11,7 @@ logged = $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 include tools/tools.mk
 include tools/flow.mk
-include scripts/checks.mk tools/checks.mk tools/equiv/equiv.mk tests/tests.mk scripts/scan.mk scripts/signoff.mk
+include scripts/checks.mk tools/checks.mk tools/equiv/equiv.mk tests/tests.mk scripts/scan.mk scripts/signoff.mk scripts/views.mk
 
 # RTL in the order of design.json, which the sign-off RTL check reads too
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -152,4 +152,4 @@ route-picture: $(BUILD)/final/icic.def flow/picture.tcl
 
 clean:
 	rm -rf $(KIT) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pins $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place \
-	  $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final
+	  $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/views

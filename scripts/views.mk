@@ -1,0 +1,53 @@
+# Hand-off views of the final layout and their checks
+
+VIEWS_DIR ?= $(BUILD)/views
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,icic.gds icic.lef icic_SS.lib icic_FF.lib icic_SS.spef icic_FF.spef \
+               icic.v icic_physical.v icic_func.sdc icic_shift.sdc)
+
+.PHONY: views check-views-sdc check-views-sdc-broken
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+# GDS, merged with the cells' layouts when the final layout was streamed
+$(VIEWS_DIR)/icic.gds: $(BUILD)/final/icic.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Abstract and netlists
+$(VIEWS_DIR)/icic_abstract.lef $(VIEWS_DIR)/icic.v $(VIEWS_DIR)/icic_physical.v &: $(BUILD)/final/icic.def \
+    flow/views.tcl flow/settings.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(call logged,$(RUN_VIEWS) flow/views.tcl,$(VIEWS_DIR)/views.log)
+
+$(VIEWS_DIR)/icic.lef: $(VIEWS_DIR)/icic_abstract.lef scripts/views_lef.py
+	python3 scripts/views_lef.py --abstract $< --tech $(KIT)/asap7_tech_m7.lef --out $@
+
+# Parasitics and timing model of each corner, each in a session of its own
+$(VIEWS_DIR)/icic_%.lib $(VIEWS_DIR)/icic_%.spef: $(BUILD)/final/icic.def flow/views_timing.tcl flow/settings.tcl \
+    constraints/func.sdc
+	mkdir -p $(VIEWS_DIR)
+	$(call logged,CORNER=$* $(RUN_VIEWS) flow/views_timing.tcl,$(VIEWS_DIR)/timing_$*.log)
+	grep "^views" $(VIEWS_DIR)/timing_$*.log
+
+# Constraints of each mode, written flat on the slow corner's parasitics
+$(VIEWS_DIR)/icic_func.sdc $(VIEWS_DIR)/icic_shift.sdc: $(VIEWS_DIR)/icic_%.sdc: $(VIEWS_DIR)/icic_SS.spef \
+    flow/views_sdc.tcl constraints/%.sdc
+	$(call logged,MODE=$* $(RUN_VIEWS) flow/views_sdc.tcl,$(VIEWS_DIR)/sdc_$*.log)
+	python3 scripts/check_sdc_flat.py $@ || { rm -f $@; exit 1; }
+
+# Check that the flat constraints leave nothing to a helper or a variable
+check-views-sdc: $(VIEWS_DIR)/icic_func.sdc $(VIEWS_DIR)/icic_shift.sdc
+	python3 scripts/check_sdc_flat.py $^
+
+# The same check must fail on a copy that sources a helper and on one that keeps a variable
+check-views-sdc-broken: $(VIEWS_DIR)/icic_func.sdc
+	mkdir -p $(VIEWS_DIR)/broken
+	{ cat $<; echo "source /opt/signoff/sdc.tcl"; } > $(VIEWS_DIR)/broken/sourced.sdc
+	sed -e '0,/^set_load -pin_load [0-9.]*/s//set_load -pin_load $$load/' $< > $(VIEWS_DIR)/broken/variable.sdc
+	for copy in sourced variable; do \
+	  if python3 scripts/check_sdc_flat.py $(VIEWS_DIR)/broken/$$copy.sdc > $(VIEWS_DIR)/broken/$$copy.log; then \
+	    echo "FAIL: the check passed the $$copy copy"; exit 1; fi; \
+	  grep "^FAIL" $(VIEWS_DIR)/broken/$$copy.log; \
+	done
+	@echo "PASS: the flat constraint check fails on both broken copies"
