@@ -4,7 +4,7 @@ VIEWS_DIR ?= $(BUILD)/views
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,icic.gds icic.lef icic_SS.lib icic_FF.lib icic_SS.spef icic_FF.spef \
                icic.v icic_physical.v icic_func.sdc icic_shift.sdc)
 
-.PHONY: views check-views-sdc check-views-sdc-broken
+.PHONY: views check-views-sdc check-views-sdc-broken check-lef check-lef-broken
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
@@ -51,3 +51,22 @@ check-views-sdc-broken: $(VIEWS_DIR)/icic_func.sdc
 	  grep "^FAIL" $(VIEWS_DIR)/broken/$$copy.log; \
 	done
 	@echo "PASS: the flat constraint check fails on both broken copies"
+
+# Check the abstract against the final layout
+CHECK_LEF = python3 scripts/check_lef.py --def $(BUILD)/final/icic.def
+
+check-lef: $(VIEWS_DIR)/icic.lef $(BUILD)/final/icic.def
+	$(CHECK_LEF) --lef $<
+
+# The same check must fail on a copy with a signal pin on the wrong layer, and on one with a supply pin on M8
+check-lef-broken: $(VIEWS_DIR)/icic.lef $(BUILD)/final/icic.def
+	mkdir -p $(VIEWS_DIR)/broken
+	sed -e '0,/LAYER M5 ;/s//LAYER M6 ;/' $< > $(VIEWS_DIR)/broken/moved_pin.lef
+	if $(CHECK_LEF) --lef $(VIEWS_DIR)/broken/moved_pin.lef > $(VIEWS_DIR)/broken/moved_pin.log; then \
+	  echo "FAIL: the check passed a pin on the wrong layer"; exit 1; fi
+	grep "FAIL shapes" $(VIEWS_DIR)/broken/moved_pin.log
+	sed -e '0,/LAYER M7 ;/s//LAYER M8 ;/' $< > $(VIEWS_DIR)/broken/supply_m8.lef
+	if $(CHECK_LEF) --lef $(VIEWS_DIR)/broken/supply_m8.lef > $(VIEWS_DIR)/broken/supply_m8.log; then \
+	  echo "FAIL: the check passed a supply pin on M8"; exit 1; fi
+	grep "FAIL layers" $(VIEWS_DIR)/broken/supply_m8.log
+	@echo "PASS: the LEF check fails on both broken copies"
