@@ -19,7 +19,7 @@ signoff-command: $(BUILD)/final/icic.gds
 
 # Run the checks that sign-off does not make, every one even when an earlier one fails
 FINAL_CHECKS = check-slvt check-floorplan check-clock-tree check-gds-layers scan-chains scan-shift \
-               reset-x-netlist equiv check-views-sdc check-lef
+               reset-x-netlist equiv check-views-sdc check-lef check-liberty
 
 signoff-checks: $(BUILD)/final/icic.gds
 	failed=""; \

@@ -4,7 +4,7 @@ VIEWS_DIR ?= $(BUILD)/views
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,icic.gds icic.lef icic_SS.lib icic_FF.lib icic_SS.spef icic_FF.spef \
                icic.v icic_physical.v icic_func.sdc icic_shift.sdc)
 
-.PHONY: views check-views-sdc check-views-sdc-broken check-lef check-lef-broken
+.PHONY: views check-views-sdc check-views-sdc-broken check-lef check-lef-broken check-liberty check-liberty-broken
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
@@ -70,3 +70,21 @@ check-lef-broken: $(VIEWS_DIR)/icic.lef $(BUILD)/final/icic.def
 	  echo "FAIL: the check passed a supply pin on M8"; exit 1; fi
 	grep "FAIL layers" $(VIEWS_DIR)/broken/supply_m8.log
 	@echo "PASS: the LEF check fails on both broken copies"
+
+# Time the models in a harness against the flat block at each corner
+LIBERTY_VIEWS = $(addprefix $(VIEWS_DIR)/,icic_SS.lib icic_FF.lib icic_SS.spef icic_FF.spef icic.v icic_func.sdc)
+
+check-liberty: $(LIBERTY_VIEWS)
+	python3 scripts/check_liberty.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_DIR) --out $(VIEWS_DIR)/harness
+
+# The same check must fail on a copy whose fast model holds the slow corner's arcs, as when both corners are loaded
+check-liberty-broken: $(LIBERTY_VIEWS)
+	mkdir -p $(VIEWS_DIR)/broken/mixed
+	for file in icic_SS.lib icic_SS.spef icic_FF.spef icic.v icic_func.sdc; do \
+	  ln -sf $(abspath $(VIEWS_DIR))/$$file $(VIEWS_DIR)/broken/mixed/$$file; done
+	sed -e 's/^library (icic_SS)/library (icic_FF)/' $(VIEWS_DIR)/icic_SS.lib > $(VIEWS_DIR)/broken/mixed/icic_FF.lib
+	if python3 scripts/check_liberty.py --views $(VIEWS_DIR)/broken/mixed --out $(VIEWS_DIR)/broken/mixed/harness \
+	    > $(VIEWS_DIR)/broken/mixed.log; then \
+	  echo "FAIL: the check passed a fast model with slow arcs"; exit 1; fi
+	grep "^FAIL FF" $(VIEWS_DIR)/broken/mixed.log
+	@echo "PASS: the Liberty check fails on the broken copy"

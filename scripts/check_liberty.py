@@ -1,0 +1,309 @@
+#!/usr/bin/env python3
+# Liberty models against the block's own port timing
+
+import argparse
+import glob
+import os
+import re
+import subprocess
+import sys
+
+# Ports without a budget of their own: the clocks, the scan enable, the core reset, which its exception bounds,
+# and the scan ports, which carry no data in the functional mode
+SKIPPED = re.compile(r"^(ck_core|ck_fab|scan_en|rst_core_n|scan_.*)$")
+CORNERS = {"SS": ("max", "slow_libs"), "FF": ("min", "fast_libs")}
+CHECKS = {"max": "setup", "min": "hold"}
+PORT_LINE = re.compile(r"^(set_input_delay|set_output_delay|set_driving_cell|set_load)\b.*\[get_ports \{(\S+)\}\]\s*$")
+ARRIVAL = re.compile(r"^\((\S+) \^\) r (-?[\d.]+):(-?[\d.]+)")
+
+
+def fail(message):
+    print(f"check_liberty: {message}")
+    print("FAIL liberty")
+    sys.exit(1)
+
+
+def interface_of(port):
+    return re.sub(r"\[\d+\]$", "", port).split("_")[0]
+
+
+def read_constraints(sdc_path):
+    # Clocks, derates, and the lines of every port with a budget, each port with its interface and clock
+    periods, uncertainty, ports, lines, references = {}, {}, {}, [], {}
+    for line in open(sdc_path):
+        line = line.rstrip("\n")
+        match = re.match(r"^create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)", line)
+        if match:
+            periods[match.group(1)] = float(match.group(2))
+        match = re.match(r"^set_clock_uncertainty\s+-(setup|hold)\s+(\S+)\s+(\S+)", line)
+        if match:
+            uncertainty[(match.group(3), match.group(1))] = float(match.group(2))
+        if re.fullmatch(r"set_timing_derate\s+-(early|late)\s+\S+", line):
+            lines.append(("set_timing_derate", None, line))
+        match = PORT_LINE.match(line)
+        if not match or SKIPPED.match(match.group(2)):
+            continue
+        command, port = match.groups()
+        lines.append((command, port, line))
+        if command in ("set_input_delay", "set_output_delay"):
+            clock = re.search(r"-clock \[get_clocks \{(\S+)\}\]", line)
+            reference = re.search(r"-reference_pin \[get_pins \{([^}]*)\}\]", line)
+            if not clock or not reference:
+                fail(f"no clock or reference register in: {line}")
+            references.setdefault(clock.group(1), set()).add(reference.group(1))
+            direction = "input" if command == "set_input_delay" else "output"
+            ports[port] = (direction, clock.group(1), interface_of(port))
+    for clock, pins in references.items():
+        if len(pins) > 1:
+            fail(f"{clock} has budgets from {len(pins)} reference registers: {sorted(pins)}")
+    return periods, uncertainty, ports, lines, {clock: pins.pop() for clock, pins in references.items()}
+
+
+def kit_libraries(corner):
+    # The neighbours' flop and the ports' driver come from the kit's RVT cells at the same corner
+    folder = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lib", "NLDM")
+    found = []
+    for pattern in (f"asap7sc7p5t_INVBUF_RVT_{corner}_nldm_22*.lib*", f"asap7sc7p5t_SEQ_RVT_{corner}_nldm_22*.lib"):
+        paths = sorted(glob.glob(os.path.join(folder, pattern)))
+        if not paths:
+            fail(f"no kit library {pattern} in {folder}: set FLOW_HOME")
+        found.append(paths[0])
+    return found
+
+
+def groups_of(ports):
+    groups = {}
+    for port, (direction, clock, interface) in ports.items():
+        groups.setdefault((interface, direction, clock), []).append(port)
+    return sorted(groups.items())
+
+
+def slack_commands(side, ports):
+    # Worst slack of each interface on its own clock, printed as a tab-separated row
+    commands = []
+    for (interface, direction, clock), names in groups_of(ports):
+        objects = " ".join("{" + name + "}" for name in sorted(names))
+        ends = (f"-from [get_ports [list {objects}]] -to [get_clocks {clock}]" if direction == "input"
+                else f"-from [get_clocks {clock}] -to [get_ports [list {objects}]]")
+        commands.append(f"set worst [lindex [find_timing_paths -path_delay {side} {ends} -group_path_count 1 "
+                        f"-sort_by_slack] 0]")
+        commands.append(f"puts \"slack\\t{interface}\\t{direction}\\t[get_property $worst slack]\\t"
+                        f"[get_full_name [get_property $worst startpoint]]\\t[get_full_name [get_property $worst endpoint]]\"")
+    return commands
+
+
+def write_block_script(path, corner, views, sdc, references, side, ports):
+    # The flat design on the views' parasitics, with the block's own constraints
+    libraries = CORNERS[corner][1]
+    script = [f"# icic flat at {corner}", "source flow/settings.tcl", f"foreach lib ${libraries} {{", "  read_liberty $lib",
+              "}", f"read_verilog {views}/icic.v", "link_design icic", f"read_spef {views}/icic_{corner}.spef",
+              f"read_sdc {sdc}", "", "# Arrival of each clock at its reference register"]
+    for clock, pin in sorted(references.items()):
+        script.append(f"with_output_to_variable text {{report_arrival -digits 3 [get_pins {{{pin}}}]}}")
+        script.append(f"puts \"reference\\t{clock}\\t[string trim $text]\"")
+    script += ["", f"# Worst {CHECKS[side]} slack of each interface"] + slack_commands(side, ports)
+    with open(path, "w") as out:
+        out.write("\n".join(script) + "\n")
+
+
+def write_harness(path, ports):
+    # The block's ports become the harness's, and each interface gets one neighbour flop on its clock
+    buses, scalars = {}, []
+    for port in sorted(ports):
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", port)
+        if match:
+            buses.setdefault(match.group(1), set()).add(int(match.group(2)))
+        else:
+            scalars.append(port)
+    declared = ["ck_core", "ck_fab"] + scalars + sorted(buses)
+    lines = [f"module icic_harness ({', '.join(declared)});", "  input ck_core, ck_fab;"]
+    lines += [f"  {ports[port][0]} {port};" for port in scalars]
+    for name, bits in sorted(buses.items()):
+        if bits != set(range(max(bits) + 1)):
+            fail(f"bus {name} has gaps: {sorted(bits)}")
+        lines.append(f"  {ports[f'{name}[0]'][0]} [{max(bits)}:0] {name};")
+    neighbours = sorted({(interface, clock) for _, clock, interface in ports.values()})
+    for interface, clock in neighbours:
+        lines.append(f"  DFFHQNx1_ASAP7_75t_R neighbour_{interface} (.CLK({clock}), .D(1'b0), .QN());")
+    connections = [f".{port}({port})" for port in declared]
+    lines.append("  icic u_icic (" + ",\n    ".join(connections) + ");")
+    lines.append("endmodule")
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    return neighbours
+
+
+def write_harness_script(path, corner, model, harness, periods, uncertainty, neighbours, arrivals, ports, lines):
+    side = CORNERS[corner][0]
+    script = [f"# icic harness at {corner}"]
+    script += [f"read_liberty {library}" for library in kit_libraries(corner) + [model]]
+    script += [f"read_verilog {harness}", "link_design icic_harness", ""]
+
+    # Propagated clocks reach the block's pins at once and each neighbour at the arrival of the block's reference
+    # register. With ideal clocks the timer would take the model's own clock tree delay off its arcs.
+    script.append("# Clocks, and the neighbours at the block's insertion delay")
+    for clock, period in periods.items():
+        script.append(f"create_clock -name {clock} -period {period} [get_ports {clock}]")
+        script.append(f"set_propagated_clock [get_clocks {clock}]")
+        for kind in ("setup", "hold"):
+            if (clock, kind) in uncertainty:
+                script.append(f"set_clock_uncertainty -{kind} {uncertainty[(clock, kind)]} [get_clocks {clock}]")
+    for interface, clock in neighbours:
+        early, late = arrivals[clock]
+        for edge, time in (("max", late), ("min", early)):
+            script.append(f"set_assigned_delay -net -{edge} -from [get_ports {clock}] "
+                          f"-to [get_pins neighbour_{interface}/CLK] {time}")
+    script.append("set_case_analysis 0 [get_pins u_icic/scan_en]")
+    script.append("")
+
+    # The model's arcs to the outputs carry no derate, so the block's derates are given to data paths here; the
+    # neighbours' clock arrivals already hold them
+    script.append("# Derates, budgets, drivers and loads of the block's constraints, budgets counted from the neighbours")
+    for command, port, line in lines:
+        if command == "set_timing_derate":
+            line = line.replace("set_timing_derate", "set_timing_derate -data")
+        elif command in ("set_input_delay", "set_output_delay"):
+            line = re.sub(r"-reference_pin \[get_pins \{[^}]*\}\]",
+                          f"-reference_pin [get_pins neighbour_{ports[port][2]}/CLK]", line)
+        script.append(line)
+    script += ["", f"# Worst {CHECKS[side]} slack of each interface"] + slack_commands(side, ports)
+    with open(path, "w") as out:
+        out.write("\n".join(script) + "\n")
+
+
+def run_sta(script, log, threads):
+    try:
+        result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit", script],
+                                capture_output=True, text=True, timeout=1200)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"sta did not run {script}: {error}")
+    output = result.stdout + result.stderr
+    open(log, "w").write(output)
+    if result.returncode != 0 or re.search(r"^Error", output, re.M):
+        fail(f"sta failed on {script} (exit {result.returncode}), see {log}")
+    slacks, references = {}, {}
+    for line in result.stdout.splitlines():
+        words = line.split("\t")
+        if words[0] == "slack" and len(words) == 6:
+            try:
+                slacks[(words[1], words[2])] = (float(words[3]), f"{words[4]} to {words[5]}")
+            except ValueError:
+                fail(f"no path for {words[1]} {words[2]} in {script}, see {log}")
+        elif words[0] == "reference" and len(words) == 3:
+            match = ARRIVAL.match(words[2])
+            if match:
+                references[words[1]] = (float(match.group(2)), float(match.group(3)))
+    return slacks, references
+
+
+def signoff_slacks(tsv_path, side, ports):
+    # Worst port slack of each interface in the sign-off report, on the interface's own clock: from inputs by
+    # startpoint, to outputs by endpoint, with the register at the other end found among the clock's sinks
+    if not os.path.isfile(tsv_path):
+        return {}
+    rows = [line.rstrip("\n").split("\t") for line in open(tsv_path)]
+    clock_of = {words[2].rsplit("/", 1)[0]: words[1] for words in rows if words[0] == "sink" and len(words) >= 3}
+    check = CHECKS[side]
+    worst = {}
+    for words in rows:
+        if words[0] != "slack" or words[1] != side or len(words) < 7:
+            continue
+        slack, endpoint, startpoint = float(words[4]) * 1000, words[5], words[6]
+        if words[2] == check and ports.get(startpoint, ("",))[0] == "input":
+            port, register = startpoint, endpoint.rsplit("/", 1)[0]
+        elif words[2] == f"output {check}" and ports.get(endpoint, ("",))[0] == "output":
+            port, register = endpoint, startpoint.rsplit("/", 1)[0]
+        else:
+            continue
+        direction, clock, interface = ports[port]
+        if clock_of.get(register) == clock:
+            key = (interface, direction)
+            worst[key] = min(worst.get(key, slack), slack)
+    return worst
+
+
+def main():
+    parser = argparse.ArgumentParser(description="time the Liberty models in a harness and compare with the block")
+    parser.add_argument("--views", required=True, help="folder of the built views")
+    parser.add_argument("--signoff", help="folder of the sign-off run on the same layout, for its figures")
+    parser.add_argument("--out", required=True, help="work folder of the harness")
+    parser.add_argument("--tolerance", type=float, default=5.0, help="ps by which the model may be worse")
+    parser.add_argument("--resolution", type=float, default=0.2,
+                        help="ps by which the model may read better, for its lumped pin loads and table steps")
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    flat_sdc = os.path.join(args.views, "icic_func.sdc")
+    needed = [flat_sdc, os.path.join(args.views, "icic.v")]
+    needed += [os.path.join(args.views, f"icic_{corner}.{kind}") for corner in CORNERS for kind in ("lib", "spef")]
+    for path in needed:
+        if not os.path.isfile(path):
+            fail(f"no {path}: run make views")
+    periods, uncertainty, ports, lines, references = read_constraints(flat_sdc)
+    if not ports or not periods:
+        fail(f"no port budgets or clocks in {flat_sdc}")
+    harness = os.path.join(args.out, "icic_harness.v")
+    neighbours = write_harness(harness, ports)
+    print(f"check_liberty: {len(ports)} ports in {len(neighbours)} interfaces with budgets from {flat_sdc}")
+
+    # The block's constraints without the clock ports' drivers, which the models were written without too. The
+    # driver delays both ends of a port's path alike, so the port slacks stay.
+    block_sdc = os.path.join(args.out, "icic_func_block.sdc")
+    with open(block_sdc, "w") as out:
+        for line in open(flat_sdc):
+            if not re.match(r"^set_driving_cell\b.*\[get_ports \{(ck_core|ck_fab)\}\]", line):
+                out.write(line)
+
+    rows = []
+    for corner, (side, _) in CORNERS.items():
+        print(f"check_liberty: timing the flat block at {corner} for {CHECKS[side]}")
+        script = os.path.join(args.out, f"block_{corner}.tcl")
+        write_block_script(script, corner, args.views, block_sdc, references, side, ports)
+        block, arrivals = run_sta(script, os.path.join(args.out, f"block_{corner}.log"), args.threads)
+        missing = set(references) - set(arrivals)
+        if missing:
+            fail(f"no arrival at the reference register of {sorted(missing)} at {corner}")
+        for clock, (early, late) in sorted(arrivals.items()):
+            print(f"check_liberty: {corner} {clock} reference {references[clock]} early {early} ps, late {late} ps")
+
+        print(f"check_liberty: timing the harness at {corner} for {CHECKS[side]}")
+        script = os.path.join(args.out, f"harness_{corner}.tcl")
+        write_harness_script(script, corner, os.path.join(args.views, f"icic_{corner}.lib"), harness, periods,
+                             uncertainty, neighbours, arrivals, ports, lines)
+        model, _ = run_sta(script, os.path.join(args.out, f"harness_{corner}.log"), args.threads)
+
+        signoff = {}
+        if args.signoff:
+            signoff = signoff_slacks(os.path.join(args.signoff, "timing", "func", corner, "sta.tsv"), side, ports)
+        for key in sorted(set(model) | set(block)):
+            rows.append((corner, CHECKS[side], key, model.get(key, (None, ""))[0], block.get(key, (None, ""))[0],
+                         signoff.get(key), model.get(key, (None, ""))[1]))
+
+    # The model may be pessimistic by the tolerance, and optimistic by no more than the resolution. A port's net
+    # is a lumped load on the model's pin, where the flat block has its wires, and the model's tables are
+    # written to 0.01 ps.
+    failed = 0
+    print(f"     {'corner':6} {'check':5} {'interface':9} {'port':6} {'liberty':>8} {'block':>8} {'diff':>6} "
+          f"{'sign-off':>8}  path through the model")
+    for corner, check, (interface, direction), model, block, signoff, path in rows:
+        if model is None or block is None:
+            verdict, gap, note = "FAIL", None, "no path through the model" if model is None else "no path in the block"
+        else:
+            gap = block - model
+            verdict = "PASS" if -args.resolution <= gap <= args.tolerance else "FAIL"
+            note = "" if verdict == "PASS" else ("better than the block" if gap < 0 else f"over {args.tolerance} ps worse")
+        failed += verdict == "FAIL"
+        text = [f"{value:8.1f}" if value is not None else f"{'-':>8}" for value in (model, block, signoff)]
+        gap_text = f"{gap:6.1f}" if gap is not None else f"{'-':>6}"
+        print(f"{verdict} {corner:6} {check:5} {interface:9} {direction:6} {text[0]} {text[1]} {gap_text} {text[2]}  "
+              f"{path} {note}")
+    if failed:
+        print(f"FAIL liberty: {failed} of {len(rows)} interface slacks")
+        sys.exit(1)
+    print(f"PASS liberty: {len(rows)} interface slacks through the models lie between {args.resolution} ps above "
+          f"and {args.tolerance} ps below the block's own")
+
+
+if __name__ == "__main__":
+    main()
