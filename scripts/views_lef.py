@@ -6,7 +6,7 @@ import re
 import sys
 
 LAYERS = [f"M{number}" for number in range(1, 8)]
-TITLE = "# icic abstract: written by make views (flow/views.tcl, scripts/views_lef.py) from the final layout"
+TITLE = "# {} abstract: written by make views (flow/views.tcl, scripts/views_lef.py) from the final layout"
 
 
 def fail(message):
@@ -84,9 +84,10 @@ def main():
     head, found, _ = text.partition("\n  OBS\n")
     if not found:
         fail(f"no OBS section in {args.abstract}")
+    macro = re.search(r"^MACRO (\S+)", head, re.M)
     size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", head, re.M)
-    if not size:
-        fail(f"no SIZE in {args.abstract}")
+    if not macro or not size:
+        fail(f"no MACRO or no SIZE in {args.abstract}")
     die = (0, 0, to_dbu(size.group(1)), to_dbu(size.group(2)))
     pins = {}
     for name, body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1$", head, re.S | re.M):
@@ -117,7 +118,8 @@ def main():
     if lines and lines[0].startswith("#"):
         lines = lines[1:]
     with open(args.out, "w") as out:
-        out.write("\n".join([TITLE] + lines + ["  OBS"] + obstructions + ["  END", "END icic", "END LIBRARY"]) + "\n")
+        out.write("\n".join([TITLE.format(macro.group(1))] + lines + ["  OBS"] + obstructions
+                            + ["  END", f"END {macro.group(1)}", "END LIBRARY"]) + "\n")
     print(f"views_lef: wrote {args.out}")
 
 

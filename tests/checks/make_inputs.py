@@ -28,6 +28,52 @@ def write_gds(path, layers):
     layout.write(path)
 
 
+def write_block(folder):
+    # A 20 x 10 um block with one input on M4, one output on M5 and one M7 feed strap a supply
+    with open(f"{folder}/block.def", "w") as stream:
+        stream.write("VERSION 5.8 ;\nDESIGN top ;\nUNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 20000 10000 ) ;\n")
+        stream.write("PINS 4 ;\n")
+        stream.write("    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER\n")
+        stream.write("      + PORT\n        + LAYER M7 ( -272 -4000 ) ( 272 4000 )\n        + FIXED ( 5000 5000 ) N ;\n")
+        stream.write("    - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND\n")
+        stream.write("      + PORT\n        + LAYER M7 ( -272 -4000 ) ( 272 4000 )\n        + FIXED ( 15000 5000 ) N ;\n")
+        stream.write("    - a + NET a + DIRECTION INPUT + USE SIGNAL\n")
+        stream.write("      + PORT\n        + LAYER M4 ( -42 -12 ) ( 42 12 )\n        + FIXED ( 42 3012 ) N ;\n")
+        stream.write("    - y + NET y + DIRECTION OUTPUT + USE SIGNAL\n")
+        stream.write("      + PORT\n        + LAYER M5 ( -12 -42 ) ( 12 42 )\n        + FIXED ( 10012 42 ) N ;\n")
+        stream.write("END PINS\nSPECIALNETS 2 ;\n")
+        stream.write("    - VDD ( PIN VDD ) + USE POWER\n      + ROUTED M7 544 + SHAPE STRIPE ( 5000 1000 ) ( 5000 9000 ) ;\n")
+        stream.write("    - VSS ( PIN VSS ) + USE GROUND\n      + ROUTED M7 544 + SHAPE STRIPE ( 15000 1000 ) ( 15000 9000 ) ;\n")
+        stream.write("END SPECIALNETS\nEND DESIGN\n")
+    pins = [("VDD", "INOUT", "POWER", "M7", "4.728 1 5.272 9"), ("VSS", "INOUT", "GROUND", "M7", "14.728 1 15.272 9"),
+            ("a", "INPUT", "SIGNAL", "M4", "0 3 0.084 3.024"), ("y", "OUTPUT", "SIGNAL", "M5", "10 0 10.024 0.084")]
+    lines = ["# abstract as the layout tool writes it", "VERSION 5.8 ;", "MACRO top", "  FOREIGN top 0 0 ;",
+             "  CLASS BLOCK ;", "  SIZE 20 BY 10 ;"]
+    for name, direction, use, layer, rect in pins:
+        lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", f"    USE {use} ;", "    PORT",
+                  f"      LAYER {layer} ;", f"        RECT  {rect} ;", "    END", f"  END {name}"]
+    lines += ["  OBS"] + [f"    LAYER M{number} ;\n     RECT  0 0 20 10 ;" for number in range(1, 8)]
+    lines += ["  END", "END top", "END LIBRARY"]
+    with open(f"{folder}/abstract.lef", "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    with open(f"{folder}/tech.lef", "w") as stream:
+        for number in range(1, 8):
+            stream.write(f"LAYER M{number}\n  TYPE ROUTING ;\n  SPACING 0.024 ;\nEND M{number}\n\n")
+
+
+def write_constraints(folder):
+    # A flat SDC, whose $ stands inside the braces of a cell name, and copies with a source command and a variable
+    flat = ["create_clock -name ck -period 714.0000 [get_ports {ck}]",
+            "set_input_delay 320.0000 -clock [get_clocks {ck}] -max -reference_pin [get_pins {u_a.q$_DFF_P_/CLK}] "
+            "[get_ports {a}]"]
+    with open(f"{folder}/flat.sdc", "w") as stream:
+        stream.write("\n".join(flat) + "\n")
+    with open(f"{folder}/sourced.sdc", "w") as stream:
+        stream.write("\n".join(flat + ["source /opt/signoff/sdc.tcl"]) + "\n")
+    with open(f"{folder}/variable.sdc", "w") as stream:
+        stream.write("\n".join(flat + ["set_load $load [get_ports {y}]"]) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="write good and bad inputs for the check scripts")
     parser.add_argument("out", help="folder for the inputs")
@@ -49,6 +95,10 @@ def main():
     write_gds(f"{args.out}/m8.gds", [70, 80])
     with open(f"{args.out}/not_a.gds", "w") as stream:
         stream.write("not a layout\n")
+
+    # Write a small block's DEF and abstract, and constraints flat and not
+    write_block(args.out)
+    write_constraints(args.out)
     print(f"wrote the check inputs to {args.out}")
 
 
