@@ -4,10 +4,18 @@ VIEWS_DIR ?= $(BUILD)/views
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,icic.gds icic.lef icic_SS.lib icic_FF.lib icic_SS.spef icic_FF.spef \
                icic.v icic_physical.v icic_func.sdc icic_shift.sdc)
 
-.PHONY: views check-views-sdc check-views-sdc-broken check-lef check-lef-broken check-liberty check-liberty-broken
+.PHONY: views views-update check-views-sdc check-views-sdc-broken check-lef check-lef-broken check-liberty check-liberty-broken
 
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
+
+# Copy the contract views into views/ after the layout changes, since sign-off compares the committed ones with a rebuild
+CONTRACT_VIEWS = $(addprefix $(VIEWS_DIR)/,icic.lef icic_SS.lib icic_FF.lib)
+
+views-update: $(CONTRACT_VIEWS)
+	cp $(CONTRACT_VIEWS) views/
+
+signoff-command: $(CONTRACT_VIEWS)
 
 # GDS, merged with the cells' layouts when the final layout was streamed
 $(VIEWS_DIR)/icic.gds: $(BUILD)/final/icic.gds
