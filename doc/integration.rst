@@ -9,18 +9,31 @@ structure in the specification.
 Views
 -----
 
-========================  ==============================================================
-View                      Use
-========================  ==============================================================
-GDS                       the layout, on M1 to M7 only, with the kit's cells and SRAMs as references
-Abstract LEF              the outline, pins and blockages for the SoC floorplan and router
-Liberty, per corner       the block's timing arcs and pin capacitances for SoC timing
-Netlist                   the final gate-level netlist, for SoC simulation and equivalence
-SPEF                      the block's extracted parasitics, for flat SoC timing
-SDC, per mode             the block's constraints, for reference at the SoC level
-Set-up script             ``flow/setup``, which writes the seven-layer variant of the kit
-Pin order                 ``constraints/icic.pins``
-========================  ==============================================================
+===================  ==========================================================================  =====================================
+View                 Use                                                                         File
+===================  ==========================================================================  =====================================
+GDS                  the layout, on M1 to M7 only, with the kit's cells and SRAMs as references  ``icic.gds``
+Abstract LEF         the outline, pins and blockages for the SoC floorplan and router            ``icic.lef``
+Liberty, per corner  the block's timing arcs and pin capacitances for SoC timing                 ``icic_SS.lib``, ``icic_FF.lib``
+Netlist              the final gate-level netlist, for SoC simulation and equivalence            ``icic.v``
+Physical netlist     the netlist with taps, fillers and supplies, for LVS                        ``icic_physical.v``
+SPEF                 the block's extracted parasitics, for flat SoC timing                       ``icic_SS.spef``, ``icic_FF.spef``
+SDC, per mode        the block's constraints, written flat, for reference at the SoC level       ``icic_func.sdc``, ``icic_shift.sdc``
+Set-up script        the seven-layer variant of the kit                                          ``flow/setup``
+Pin order            the order of the pins along each edge                                       ``constraints/icic.pins``
+===================  ==========================================================================  =====================================
+
+``make views`` writes the files into ``build/views/`` from the final layout, and the LEF and both
+Liberty files are also kept in ``views/``. The SRAMs are empty cells in the GDS, named as in the
+kit, for the SoC's stream to fill.
+
+The LEF gives the M7 feed straps as the supply pins and blocks M1 to M7 over the whole die, but for
+each signal pin and the spacing around it. The Liberty files model the functional mode. Their clock
+pins carry the block's insertion delay as clock tree paths. With an ideal clock, OpenSTA takes that
+delay off the block's arcs, as if the clock reached the block's registers at its ideal latency, so
+time the block's interfaces with propagated clocks. The arcs to the outputs carry no derate, so apply
+the SoC's derates to the block's cell as to any other. The block's own constraints use 0.95 and
+1.05. The kit has one set of RC rules, so the SS and FF SPEF come from the same rules.
 
 The set-up script removes M8, M9 and their vias from the installed kit's technology LEF, RC
 settings and layer map at build time, so that the kit's decks still apply. Use the same variant for
