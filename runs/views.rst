@@ -143,16 +143,23 @@ Against the sign-off figures, the model reads better on eight rows, by up to 4.4
 ``irq``, ``pth`` and ``smp`` outputs at FF. It reads up to 16.7 ps worse on setup of the ``car``
 outputs. The cause is the extraction. Timed in OpenSTA on the sign-off command's own SPEF, the flat
 block gives the sign-off figures at FF within 1.2 ps. Hold of the ``car`` inputs, for example, reads
-43.8 ps there, 44.6 ps at sign-off and 49.4 ps on the router's SPEF. The views therefore agree with
-the block as the router extracts it, and the sign-off command's extraction differs from that by a
-few ps at the ports.
+43.8 ps there, 44.6 ps at sign-off and 49.4 ps on the router's SPEF. The router's SPEF holds
+261.5 pF of wire capacitance and the command's 232.7 pF, 12% less, so the router's wires are slower,
+which costs setup and adds hold.
+
+Models written in the same sessions but on the command's SPEF came within 3.7 ps below the flat
+block and 0.1 ps above it, and read at most 2.1 ps above the sign-off figures at FF (hold of the
+``car``, ``pth`` and ``smp`` outputs) and 4.7 ps above at SS (setup of the ``ahb`` inputs). What remains comes from the reference registers. The flat SDC, written in the router,
+counts the budgets from ``u_fft.u_butterfly.g_multiplier[1].u_cmul.left_re_q[58]`` and
+``u_regfile.first[9]``, and the command from ``u_core_link.pend_period[12]`` and
+``u_regfile.first[2]``, whose early and late arrivals lie apart by other amounts.
 
 Open items
 ----------
 
 - The Liberty files read up to 4.4 ps better than the sign-off command's own figures on eight rows,
-  as above. Extracting the views with the command's engine, or reading its SPEF, would remove that,
-  but would tie the views to a sign-off run.
+  as above. Reading the command's SPEF would narrow that to 4.7 ps at SS and 2.1 ps at FF, but would
+  tie the views to a sign-off run, and the reference registers would still differ.
 - The 0.13 ps by which the ``pth`` input hold reads better through the model is inside the check's
   0.2 ps allowance for lumped pin loads.
 - The LEF carries no antenna values for the pins, and no SoC has yet routed to it.
