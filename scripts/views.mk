@@ -28,7 +28,7 @@ $(VIEWS_DIR)/icic_abstract.lef $(VIEWS_DIR)/icic.v $(VIEWS_DIR)/icic_physical.v 
 	mkdir -p $(VIEWS_DIR)
 	$(call logged,$(RUN_VIEWS) flow/views.tcl,$(VIEWS_DIR)/views.log)
 
-$(VIEWS_DIR)/icic.lef: $(VIEWS_DIR)/icic_abstract.lef scripts/views_lef.py
+$(VIEWS_DIR)/icic.lef: $(VIEWS_DIR)/icic_abstract.lef scripts/views_lef.py $(KIT)/asap7_tech_m7.lef
 	python3 scripts/views_lef.py --abstract $< --tech $(KIT)/asap7_tech_m7.lef --out $@
 
 # Parasitics and timing model of each corner, each in a session of its own
