@@ -2,7 +2,7 @@ Hand-off views of the final layout
 ==================================
 
 The hand-off views were written from the final layout of the whole sign-off run of c7f7357 (final
-DEF sha256 ``dc93132a...``), which ``make views`` reads from the final database in four sessions of
+DEF sha256 ``dc93132a...``), which ``make views`` reads from the final database in five sessions of
 the router and one copy of the GDS. The steps take 26 s together on four threads. You rebuild
 them with::
 
@@ -21,7 +21,7 @@ File                     Size          Contents
 =======================  ============  ===================================================================
 ``icic.gds``             216 MB        final stream, with the kit's cells merged and the 37 SRAMs as the
                                        empty cells ``fakeram7_2048x39``, ``fakeram_256x128`` and
-                                       ``fakeram_256x64``; no shape above M7
+                                       ``fakeram_256x64``, and no shape above M7
 ``icic.lef``             58 kB         ``CLASS BLOCK``, 444.42 x 342.36 um, 254 signal pins on M4 and M5,
                                        ``VDD`` and ``VSS`` as the 22 M7 feed straps each, M1 to M7 blocked
 ``icic_SS.lib``          651 kB        functional mode at SS, 493 timing groups
@@ -37,7 +37,7 @@ File                     Size          Contents
 The router's abstract blocks every used layer over the whole die, pins included. The LEF step
 (``scripts/views_lef.py``) opens each pin on its own layer with the largest spacing of that layer,
 72 nm on M4 to M7, and drops the implant layers from the blockages. The kit has one set of RC rules,
-so the SS and FF parasitics come from the same extraction, each in the session of its corner.
+so the SS and FF parasitics come from the same rules, each extracted in the session of its corner.
 
 Each Liberty file is written in a session with only its corner's libraries loaded, from the
 functional constraints without ``set_driving_cell``. The writer's title line, which names the
