@@ -19,6 +19,7 @@ PINS_WEST = {"N", "FS"}
 PINS_EAST = {"S", "FN"}
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV|CKBUF)")
+OUTPUT_GATE = re.compile(r"^AND2x")
 
 
 def say(text):
@@ -214,10 +215,11 @@ def main():
         problems.append(f"core is {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
     if start["die"] != die:
         problems.append("the placed die differs from the floorplan's")
-    frozen = (settings.get("frozen_core_width"), settings.get("frozen_core_height"))
-    if None not in frozen and (abs(core_width - frozen[0]) > 0.01 or abs(core_height - frozen[1]) > 0.01):
-        problems.append(f"core is {core_width:.2f} x {core_height:.2f} um, not the frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
-    check.judge("aspect", problems, f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
+    frozen = (settings["die_width"], settings["die_height"])
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    if abs(die_width - frozen[0]) > 0.01 or abs(die_height - frozen[1]) > 0.01:
+        problems.append(f"die is {die_width:.2f} x {die_height:.2f} um, not the frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
+    check.judge("outline", problems, f"die {die_width:.2f} x {die_height:.2f} um as frozen, core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}")
 
     used = sum(masters[c["master"]][0] * masters[c["master"]][1]
                for c in start["components"].values() if not c["master"].startswith("TAPCELL"))
@@ -424,7 +426,8 @@ def scan_loads(design, cells, net, depth=0):
             found.append(("PIN", pin))
         elif component in cells and pin == "SI":
             found.append((component, pin))
-        elif component in cells and pin == "A" and PASS_THROUGH.match(cells[component]["master"]) and depth < 32:
+        elif component in cells and pin == "A" and depth < 32 and (
+                PASS_THROUGH.match(cells[component]["master"]) or OUTPUT_GATE.match(cells[component]["master"])):
             output = design["pin_net"].get((component, "Y"))
             if output:
                 found += scan_loads(design, cells, output, depth + 1)
