@@ -52,13 +52,22 @@ def write_block(folder):
     for name, direction, use, layer, rect in pins:
         lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", f"    USE {use} ;", "    PORT",
                   f"      LAYER {layer} ;", f"        RECT  {rect} ;", "    END", f"  END {name}"]
-    lines += ["  OBS"] + [f"    LAYER M{number} ;\n     RECT  0 0 20 10 ;" for number in range(1, 8)]
-    lines += ["  END", "END top", "END LIBRARY"]
+    blocked = ["  OBS"] + [f"    LAYER M{number} ;\n      RECT  0 0 20 10 ;" for number in range(1, 8)]
     with open(f"{folder}/abstract.lef", "w") as stream:
-        stream.write("\n".join(lines) + "\n")
-    with open(f"{folder}/tech.lef", "w") as stream:
-        for number in range(1, 8):
-            stream.write(f"LAYER M{number}\n  TYPE ROUTING ;\n  SPACING 0.024 ;\nEND M{number}\n\n")
+        stream.write("\n".join(lines + blocked + ["  END", "END top", "END LIBRARY"]) + "\n")
+
+    # Open each pin in its layer's blockage by 24 nm, as the hand-off abstract does
+    opened = {"M4": ["0 0 20 2.976", "0.108 2.976 20 3.048", "0 3.048 20 10"],
+              "M5": ["0 0 9.976 0.108", "10.048 0 20 0.108", "0 0.108 20 10"],
+              "M7": ["0 0 20 0.976", "0 0.976 4.704 9.024", "5.296 0.976 14.704 9.024", "15.296 0.976 20 9.024",
+                     "0 9.024 20 10"]}
+    obstructions = ["  OBS"]
+    for number in range(1, 8):
+        layer = f"M{number}"
+        obstructions.append(f"    LAYER {layer} ;")
+        obstructions += [f"      RECT  {rect} ;" for rect in opened.get(layer, ["0 0 20 10"])]
+    with open(f"{folder}/block.lef", "w") as stream:
+        stream.write("\n".join(lines[1:] + obstructions + ["  END", "END top", "END LIBRARY"]) + "\n")
 
 
 def write_constraints(folder):

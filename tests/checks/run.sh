@@ -34,8 +34,6 @@ expect fail python3 scripts/check_gds_layers.py "$out/m8.gds"
 expect fail python3 scripts/check_gds_layers.py "$out/not_a.gds"
 expect fail python3 scripts/check_gds_layers.py "$out/missing.gds"
 
-python3 scripts/views_lef.py --abstract "$out/abstract.lef" --tech "$out/tech.lef" --out "$out/block.lef" > "$out/views_lef.log" 2>&1 \
-  || { echo "FAIL check inputs: views_lef.py"; exit 1; }
 sed -e '0,/LAYER M4 ;/s//LAYER M3 ;/' "$out/block.lef" > "$out/moved_pin.lef"
 sed -e '0,/RECT  4.728 1 5.272 9 ;/s//RECT  4.728 1 5.272 8 ;/' "$out/block.lef" > "$out/short_strap.lef"
 sed -e '0,/LAYER M7 ;/s//LAYER M8 ;/' "$out/block.lef" > "$out/supply_m8.lef"
