@@ -17,10 +17,6 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db $build/final/icic.odb
-
-# Extract the routed wires with the kit's rules. The kit has one RC corner, which serves as both maximum and minimum.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/icic_$corner.spef
 read_spef $out/icic_$corner.spef
 
 # Drop the input drivers from the functional constraints, since the model would count the clock port's

@@ -31,10 +31,14 @@ $(VIEWS_DIR)/icic_abstract.lef $(VIEWS_DIR)/icic.v $(VIEWS_DIR)/icic_physical.v 
 $(VIEWS_DIR)/icic.lef: $(VIEWS_DIR)/icic_abstract.lef scripts/views_lef.py $(KIT)/asap7_tech_m7.lef
 	python3 scripts/views_lef.py --abstract $< --tech $(KIT)/asap7_tech_m7.lef --out $@
 
-# Parasitics and timing model of each corner, each in a session of its own
-$(VIEWS_DIR)/icic_%.lib $(VIEWS_DIR)/icic_%.spef: $(BUILD)/final/icic.def flow/views_timing.tcl flow/settings.tcl \
-    constraints/func.sdc
+# Parasitics of both corners, extracted from the final DEF as sign-off extracts them
+$(VIEWS_DIR)/icic_SS.spef $(VIEWS_DIR)/icic_FF.spef &: $(BUILD)/final/icic.def flow/views_extract.tcl flow/settings.tcl
 	mkdir -p $(VIEWS_DIR)
+	$(call logged,$(RUN_EXTRACT) flow/views_extract.tcl,$(VIEWS_DIR)/extract.log)
+
+# Timing model of each corner on its parasitics, each in a session of its own
+$(VIEWS_DIR)/icic_%.lib: $(VIEWS_DIR)/icic_%.spef $(BUILD)/final/icic.def flow/views_timing.tcl flow/settings.tcl \
+    constraints/func.sdc
 	$(call logged,CORNER=$* $(RUN_VIEWS) flow/views_timing.tcl,$(VIEWS_DIR)/timing_$*.log)
 	grep "^views" $(VIEWS_DIR)/timing_$*.log
 
