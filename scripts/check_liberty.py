@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Liberty models against the block's own port timing
+# Liberty models against sign-off's port timing
 
 import argparse
 import glob
@@ -40,6 +40,8 @@ def read_constraints(sdc_path):
             uncertainty[(match.group(3), match.group(1))] = float(match.group(2))
         if re.fullmatch(r"set_timing_derate\s+-(early|late)\s+\S+", line):
             lines.append(("set_timing_derate", None, line))
+        if re.match(r"^set_driving_cell\b.*\[get_ports \{(ck_core|ck_fab)\}\]", line):
+            lines.append(("clock_driver", None, line))
         match = PORT_LINE.match(line)
         if not match or SKIPPED.match(match.group(2)):
             continue
@@ -93,7 +95,7 @@ def slack_commands(side, ports):
 
 
 def write_block_script(path, corner, views, sdc, references, side, ports):
-    # The flat design on the views' parasitics, with the block's own constraints
+    # The flat design on the views' parasitics, with the block's own constraints counted from sign-off's registers
     libraries = CORNERS[corner][1]
     script = [f"# icic flat at {corner}", "source flow/settings.tcl", f"foreach lib ${libraries} {{", "  read_liberty $lib",
               "}", f"read_verilog {views}/icic.v", "link_design icic", f"read_spef {views}/icic_{corner}.spef",
@@ -116,7 +118,8 @@ def write_harness(path, ports):
         else:
             scalars.append(port)
     declared = ["ck_core", "ck_fab"] + scalars + sorted(buses)
-    lines = [f"module icic_harness ({', '.join(declared)});", "  input ck_core, ck_fab;"]
+    lines = [f"module icic_harness ({', '.join(declared + ['ck_core_reference', 'ck_fab_reference'])});",
+             "  input ck_core, ck_fab, ck_core_reference, ck_fab_reference;"]
     lines += [f"  {ports[port][0]} {port};" for port in scalars]
     for name, bits in sorted(buses.items()):
         if bits != set(range(max(bits) + 1)):
@@ -124,7 +127,7 @@ def write_harness(path, ports):
         lines.append(f"  {ports[f'{name}[0]'][0]} [{max(bits)}:0] {name};")
     neighbours = sorted({(interface, clock) for _, clock, interface in ports.values()})
     for interface, clock in neighbours:
-        lines.append(f"  DFFHQNx1_ASAP7_75t_R neighbour_{interface} (.CLK({clock}), .D(1'b0), .QN());")
+        lines.append(f"  DFFHQNx1_ASAP7_75t_R neighbour_{interface} (.CLK({clock}_reference), .D(1'b0), .QN());")
     connections = [f".{port}({port})" for port in declared]
     lines.append("  icic u_icic (" + ",\n    ".join(connections) + ");")
     lines.append("endmodule")
@@ -139,11 +142,12 @@ def write_harness_script(path, corner, model, harness, periods, uncertainty, nei
     script += [f"read_liberty {library}" for library in kit_libraries(corner) + [model]]
     script += [f"read_verilog {harness}", "link_design icic_harness", ""]
 
-    # Propagated clocks reach the block's pins at once and each neighbour at the arrival of the block's reference
-    # register. With ideal clocks the timer would take the model's own clock tree delay off its arcs.
+    # The block's clock pins are driven as in its constraints. The neighbours take the same clock from a port of
+    # their own, at the early and late arrival of sign-off's reference register, which already hold the driver and
+    # the derates. With ideal clocks the timer would take the model's own clock tree delay off its arcs.
     script.append("# Clocks, and the neighbours at the block's insertion delay")
     for clock, period in periods.items():
-        script.append(f"create_clock -name {clock} -period {period} [get_ports {clock}]")
+        script.append(f"create_clock -name {clock} -period {period} [get_ports {{{clock} {clock}_reference}}]")
         script.append(f"set_propagated_clock [get_clocks {clock}]")
         for kind in ("setup", "hold"):
             if (clock, kind) in uncertainty:
@@ -151,16 +155,17 @@ def write_harness_script(path, corner, model, harness, periods, uncertainty, nei
     for interface, clock in neighbours:
         early, late = arrivals[clock]
         for edge, time in (("max", late), ("min", early)):
-            script.append(f"set_assigned_delay -net -{edge} -from [get_ports {clock}] "
+            script.append(f"set_assigned_delay -net -{edge} -from [get_ports {clock}_reference] "
                           f"-to [get_pins neighbour_{interface}/CLK] {time}")
     script.append("set_case_analysis 0 [get_pins u_icic/scan_en]")
     script.append("")
 
-    # The model's arcs to the outputs carry no derate, so the block's derates are given to data paths here; the
-    # neighbours' clock arrivals already hold them
+    # The model's arcs to the outputs carry no derate, so the block's derates are given to data paths and to the
+    # clock ports' drivers here
     script.append("# Derates, budgets, drivers and loads of the block's constraints, budgets counted from the neighbours")
     for command, port, line in lines:
         if command == "set_timing_derate":
+            script.append(line.replace("set_timing_derate", "set_timing_derate -clock -cell_delay"))
             line = line.replace("set_timing_derate", "set_timing_derate -data")
         elif command in ("set_input_delay", "set_output_delay"):
             line = re.sub(r"-reference_pin \[get_pins \{[^}]*\}\]",
@@ -186,7 +191,7 @@ def run_sta(script, log, threads):
         words = line.split("\t")
         if words[0] == "slack" and len(words) == 6:
             try:
-                slacks[(words[1], words[2])] = (float(words[3]), f"{words[4]} to {words[5]}")
+                slacks[(words[1], words[2])] = (float(words[3]), words[4], words[5])
             except ValueError:
                 fail(f"no path for {words[1]} {words[2]} in {script}, see {log}")
         elif words[0] == "reference" and len(words) == 3:
@@ -196,40 +201,38 @@ def run_sta(script, log, threads):
     return slacks, references
 
 
-def signoff_slacks(tsv_path, side, ports):
-    # Worst port slack of each interface in the sign-off report, on the interface's own clock: from inputs by
-    # startpoint, to outputs by endpoint, with the register at the other end found among the clock's sinks
-    if not os.path.isfile(tsv_path):
-        return {}
-    rows = [line.rstrip("\n").split("\t") for line in open(tsv_path)]
-    clock_of = {words[2].rsplit("/", 1)[0]: words[1] for words in rows if words[0] == "sink" and len(words) >= 3}
+def signoff_references(tsv_path):
+    # Reference register of each clock that sign-off's timing picked at this corner
+    references = {}
+    for line in open(tsv_path):
+        words = line.rstrip("\n").split("\t")
+        if words[0] == "reference" and len(words) >= 3:
+            references[words[1]] = words[2]
+    return references
+
+
+def signoff_paths(tsv_path, side):
+    # Slack of each path in sign-off's report by startpoint and endpoint. The report holds the worst path of each
+    # endpoint only, so a port's worst path is missing where another startpoint is worse at the same endpoint.
     check = CHECKS[side]
-    worst = {}
-    for words in rows:
-        if words[0] != "slack" or words[1] != side or len(words) < 7:
-            continue
-        slack, endpoint, startpoint = float(words[4]) * 1000, words[5], words[6]
-        if words[2] == check and ports.get(startpoint, ("",))[0] == "input":
-            port, register = startpoint, endpoint.rsplit("/", 1)[0]
-        elif words[2] == f"output {check}" and ports.get(endpoint, ("",))[0] == "output":
-            port, register = endpoint, startpoint.rsplit("/", 1)[0]
-        else:
-            continue
-        direction, clock, interface = ports[port]
-        if clock_of.get(register) == clock:
-            key = (interface, direction)
-            worst[key] = min(worst.get(key, slack), slack)
-    return worst
+    paths = {}
+    for line in open(tsv_path):
+        words = line.rstrip("\n").split("\t")
+        if words[0] == "slack" and len(words) >= 7 and words[1] == side and words[2] in (check, f"output {check}"):
+            key = (words[6], words[5])
+            paths[key] = min(paths.get(key, float(words[4]) * 1000), float(words[4]) * 1000)
+    return paths
 
 
 def main():
-    parser = argparse.ArgumentParser(description="time the Liberty models in a harness and compare with the block")
+    parser = argparse.ArgumentParser(description="time the Liberty models in a harness and compare with sign-off")
     parser.add_argument("--views", required=True, help="folder of the built views")
-    parser.add_argument("--signoff", help="folder of the sign-off run on the same layout, for its figures")
+    parser.add_argument("--signoff", required=True, help="folder of the sign-off run on the same layout")
     parser.add_argument("--out", required=True, help="work folder of the harness")
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps by which the model may be worse")
-    parser.add_argument("--resolution", type=float, default=0.2,
-                        help="ps by which the model may read better, for its lumped pin loads and table steps")
+    parser.add_argument("--resolution", type=float, default=0.0, help="ps by which the model may read better")
+    parser.add_argument("--agreement", type=float, default=0.01,
+                        help="ps by which the flat block may differ from sign-off on the same path")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -237,26 +240,35 @@ def main():
     flat_sdc = os.path.join(args.views, "icic_func.sdc")
     needed = [flat_sdc, os.path.join(args.views, "icic.v")]
     needed += [os.path.join(args.views, f"icic_{corner}.{kind}") for corner in CORNERS for kind in ("lib", "spef")]
+    tsv_paths = {corner: os.path.join(args.signoff, "timing", "func", corner, "sta.tsv") for corner in CORNERS}
+    needed += list(tsv_paths.values())
     for path in needed:
         if not os.path.isfile(path):
-            fail(f"no {path}: run make views")
-    periods, uncertainty, ports, lines, references = read_constraints(flat_sdc)
+            fail(f"no {path}: run make views and sign-off's timing")
+    periods, uncertainty, ports, lines, flat_references = read_constraints(flat_sdc)
     if not ports or not periods:
         fail(f"no port budgets or clocks in {flat_sdc}")
     harness = os.path.join(args.out, "icic_harness.v")
     neighbours = write_harness(harness, ports)
     print(f"check_liberty: {len(ports)} ports in {len(neighbours)} interfaces with budgets from {flat_sdc}")
 
-    # The block's constraints without the clock ports' drivers, which the models were written without too. The
-    # driver delays both ends of a port's path alike, so the port slacks stay.
-    block_sdc = os.path.join(args.out, "icic_func_block.sdc")
-    with open(block_sdc, "w") as out:
-        for line in open(flat_sdc):
-            if not re.match(r"^set_driving_cell\b.*\[get_ports \{(ck_core|ck_fab)\}\]", line):
-                out.write(line)
-
     rows = []
     for corner, (side, _) in CORNERS.items():
+        # Count the block's budgets from the registers that sign-off picked at this corner
+        references = signoff_references(tsv_paths[corner])
+        missing = set(flat_references) - set(references)
+        if missing:
+            fail(f"no reference register of {sorted(missing)} in {tsv_paths[corner]}")
+        block_sdc = os.path.join(args.out, f"icic_func_block_{corner}.sdc")
+        with open(block_sdc, "w") as out:
+            for line in open(flat_sdc):
+                clock = re.search(r"-clock \[get_clocks \{(\S+)\}\]", line)
+                if clock and clock.group(1) in references:
+                    line = re.sub(r"-reference_pin \[get_pins \{[^}]*\}\]",
+                                  lambda _: f"-reference_pin [get_pins {{{references[clock.group(1)]}}}]", line)
+                out.write(line)
+        references = {clock: references[clock] for clock in flat_references}
+
         print(f"check_liberty: timing the flat block at {corner} for {CHECKS[side]}")
         script = os.path.join(args.out, f"block_{corner}.tcl")
         write_block_script(script, corner, args.views, block_sdc, references, side, ports)
@@ -265,7 +277,8 @@ def main():
         if missing:
             fail(f"no arrival at the reference register of {sorted(missing)} at {corner}")
         for clock, (early, late) in sorted(arrivals.items()):
-            print(f"check_liberty: {corner} {clock} reference {references[clock]} early {early} ps, late {late} ps")
+            print(f"check_liberty: {corner} {clock} sign-off reference {references[clock]} early {early} ps, "
+                  f"late {late} ps")
 
         print(f"check_liberty: timing the harness at {corner} for {CHECKS[side]}")
         script = os.path.join(args.out, f"harness_{corner}.tcl")
@@ -273,36 +286,44 @@ def main():
                              uncertainty, neighbours, arrivals, ports, lines)
         model, _ = run_sta(script, os.path.join(args.out, f"harness_{corner}.log"), args.threads)
 
-        signoff = {}
-        if args.signoff:
-            signoff = signoff_slacks(os.path.join(args.signoff, "timing", "func", corner, "sta.tsv"), side, ports)
+        # Take sign-off's figure for the block's worst path of each interface, or the block's where sign-off lists
+        # another path at that endpoint
+        signoff = signoff_paths(tsv_paths[corner], side)
         for key in sorted(set(model) | set(block)):
-            rows.append((corner, CHECKS[side], key, model.get(key, (None, ""))[0], block.get(key, (None, ""))[0],
-                         signoff.get(key), model.get(key, (None, ""))[1]))
+            block_slack, start, end = block.get(key, (None, "", ""))
+            figure, source = signoff.get((start, end)), "sign-off"
+            if block_slack is not None and figure is None:
+                figure, source = block_slack, "block"
+            rows.append((corner, CHECKS[side], key, model.get(key, (None,))[0], block_slack, figure, source,
+                         f"{start} to {end}"))
 
-    # The model may be pessimistic by the tolerance, and optimistic by no more than the resolution. A port's net
-    # is a lumped load on the model's pin, where the flat block has its wires, and the model's tables are
-    # written to 0.01 ps.
+    # The flat block must give sign-off's slack on the same path. The model may read worse than sign-off by the
+    # tolerance, and better by no more than the resolution.
     failed = 0
-    print(f"     {'corner':6} {'check':5} {'interface':9} {'port':6} {'liberty':>8} {'block':>8} {'diff':>6} "
-          f"{'sign-off':>8}  path through the model")
-    for corner, check, (interface, direction), model, block, signoff, path in rows:
+    print(f"     {'corner':6} {'check':5} {'interface':9} {'port':6} {'liberty':>8} {'sign-off':>8} {'diff':>6} "
+          f"{'block':>8}  worst path in the block")
+    for corner, check, (interface, direction), model, block, signoff, source, path in rows:
+        gap = None
         if model is None or block is None:
-            verdict, gap, note = "FAIL", None, "no path through the model" if model is None else "no path in the block"
+            verdict, note = "FAIL", "no path through the model" if model is None else "no path in the block"
+        elif abs(block - signoff) > args.agreement:
+            verdict, note = "FAIL", f"the block differs from sign-off by {block - signoff:.3f} ps"
         else:
-            gap = block - model
-            verdict = "PASS" if -args.resolution <= gap <= args.tolerance else "FAIL"
-            note = "" if verdict == "PASS" else ("better than the block" if gap < 0 else f"over {args.tolerance} ps worse")
+            gap = model - signoff
+            verdict = "PASS" if -args.tolerance <= gap <= args.resolution else "FAIL"
+            note = "" if verdict == "PASS" else ("better than sign-off" if gap > 0 else f"over {args.tolerance} ps worse")
+        if source == "block":
+            note = f"{note}, sign-off lists another path at this endpoint".lstrip(", ")
         failed += verdict == "FAIL"
-        text = [f"{value:8.1f}" if value is not None else f"{'-':>8}" for value in (model, block, signoff)]
-        gap_text = f"{gap:6.1f}" if gap is not None else f"{'-':>6}"
+        text = [f"{value:8.2f}" if value is not None else f"{'-':>8}" for value in (model, signoff, block)]
+        gap_text = f"{gap:6.2f}" if gap is not None else f"{'-':>6}"
         print(f"{verdict} {corner:6} {check:5} {interface:9} {direction:6} {text[0]} {text[1]} {gap_text} {text[2]}  "
               f"{path} {note}")
     if failed:
         print(f"FAIL liberty: {failed} of {len(rows)} interface slacks")
         sys.exit(1)
     print(f"PASS liberty: {len(rows)} interface slacks through the models lie between {args.resolution} ps above "
-          f"and {args.tolerance} ps below the block's own")
+          f"and {args.tolerance} ps below sign-off's own")
 
 
 if __name__ == "__main__":

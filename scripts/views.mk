@@ -95,7 +95,7 @@ check-liberty-broken: $(LIBERTY_VIEWS)
 	for file in icic_SS.lib icic_SS.spef icic_FF.spef icic.v icic_func.sdc; do \
 	  ln -sf $(abspath $(VIEWS_DIR))/$$file $(VIEWS_DIR)/broken/mixed/$$file; done
 	sed -e 's/^library (icic_SS)/library (icic_FF)/' $(VIEWS_DIR)/icic_SS.lib > $(VIEWS_DIR)/broken/mixed/icic_FF.lib
-	if python3 scripts/check_liberty.py --views $(VIEWS_DIR)/broken/mixed --out $(VIEWS_DIR)/broken/mixed/harness \
+	if python3 scripts/check_liberty.py --views $(VIEWS_DIR)/broken/mixed --signoff $(SIGNOFF_DIR) --out $(VIEWS_DIR)/broken/mixed/harness \
 	    > $(VIEWS_DIR)/broken/mixed.log; then \
 	  echo "FAIL: the check passed a fast model with slow arcs"; exit 1; fi
 	grep "^FAIL FF" $(VIEWS_DIR)/broken/mixed.log
