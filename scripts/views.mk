@@ -89,7 +89,8 @@ LIBERTY_VIEWS = $(addprefix $(VIEWS_DIR)/,icic_SS.lib icic_FF.lib icic_SS.spef i
 check-liberty: $(LIBERTY_VIEWS)
 	python3 scripts/check_liberty.py --views $(VIEWS_DIR) --signoff $(SIGNOFF_DIR) --out $(VIEWS_DIR)/harness
 
-# The same check must fail on a copy whose fast model holds the slow corner's arcs, as when both corners are loaded
+# The same check must fail on every fast row of a copy whose fast model holds the slow corner's arcs, as when both
+# corners are loaded
 check-liberty-broken: $(LIBERTY_VIEWS)
 	mkdir -p $(VIEWS_DIR)/broken/mixed
 	for file in icic_SS.lib icic_SS.spef icic_FF.spef icic.v icic_func.sdc; do \
@@ -99,4 +100,5 @@ check-liberty-broken: $(LIBERTY_VIEWS)
 	    > $(VIEWS_DIR)/broken/mixed.log; then \
 	  echo "FAIL: the check passed a fast model with slow arcs"; exit 1; fi
 	grep "^FAIL FF" $(VIEWS_DIR)/broken/mixed.log
+	if grep "^PASS FF" $(VIEWS_DIR)/broken/mixed.log; then echo "FAIL: the check passed FF rows of slow arcs"; exit 1; fi
 	@echo "PASS: the Liberty check fails on the broken copy"
