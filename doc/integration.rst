@@ -33,7 +33,9 @@ pins carry the block's insertion delay as clock tree paths. With an ideal clock,
 delay off the block's arcs, as if the clock reached the block's registers at its ideal latency, so
 time the block's interfaces with propagated clocks. The arcs to the outputs carry no derate, so apply
 the SoC's derates to the block's cell as to any other. The block's own constraints use 0.95 and
-1.05. The kit has one set of RC rules, so the SS and FF SPEF come from the same rules.
+1.05. The kit has one set of RC rules, so the SS and FF SPEF are the same extraction, made as at
+sign-off. The models were written with an ideal transition at the clock pins, and with the 14 to
+28 ps that a BUFx4 gives there they read up to 1 ps better than the block's own timing.
 
 The set-up script removes M8, M9 and their vias from the installed kit's technology LEF, RC
 settings and layer map at build time, so that the kit's decks still apply. Use the same variant for
