@@ -1,13 +1,13 @@
 Hand-off views of the final layout
 ==================================
 
-The hand-off views were written from the final layout of the whole sign-off run of c7f7357 (final
-DEF sha256 ``dc93132a...``), which ``make views`` reads from the final database in five sessions of
-the router and one copy of the GDS. The steps take 26 s together on four threads. You rebuild
-them with::
+The hand-off views were written from the final layout of main at 7f48ebf (final DEF sha256
+``15e7a4a4...``), the same layout as the whole sign-off run of that commit. ``make views`` reads the
+final database in five sessions of the router, extracts the parasitics from the final DEF in
+OpenROAD and copies the GDS. The steps take 100 s together on four threads. You rebuild them with::
 
     make views
-    make check-views-sdc check-lef check-liberty
+    make check-views-sdc check-lef check-liberty SIGNOFF_DIR=<sign-off run of the same layout>
 
 ``make signoff`` runs the three checks after the command's own, and the command compares the
 committed LEF and Liberty files in ``views/`` with the ones just built. When the scan stitching or
@@ -19,30 +19,51 @@ Views
 =======================  ============  ===================================================================
 File                     Size          Contents
 =======================  ============  ===================================================================
-``icic.gds``             216 MB        final stream, with the kit's cells merged and the 37 SRAMs as the
+``icic.gds``             222 MB        final stream, with the kit's cells merged and the 37 SRAMs as the
                                        empty cells ``fakeram7_2048x39``, ``fakeram_256x128`` and
                                        ``fakeram_256x64``, and no shape above M7
 ``icic.lef``             58 kB         ``CLASS BLOCK``, 444.42 x 342.36 um, 254 signal pins on M4 and M5,
                                        ``VDD`` and ``VSS`` as the 22 M7 feed straps each, M1 to M7 blocked
-``icic_SS.lib``          651 kB        functional mode at SS, 493 timing groups
-``icic_FF.lib``          659 kB        functional mode at FF, 493 timing groups
-``icic_SS.spef``         202 MB        routed wires, kit rules
-``icic_FF.spef``         202 MB        routed wires, kit rules
+``icic_SS.lib``          625 kB        functional mode at SS, 461 timing groups
+``icic_FF.lib``          632 kB        functional mode at FF, 461 timing groups
+``icic_SS.spef``         245 MB        routed wires, kit rules, as sign-off extracts them
+``icic_FF.spef``         245 MB        the same file as ``icic_SS.spef``
 ``icic.v``               13 MB         netlist without taps and fillers, for simulation
 ``icic_physical.v``      75 MB         netlist with taps, fillers and supplies, for LVS
-``icic_func.sdc``        129 kB        functional constraints, 782 commands, written flat
-``icic_shift.sdc``       130 kB        shift constraints, 782 commands, written flat
+``icic_func.sdc``        121 kB        functional constraints, 782 commands, written flat
+``icic_shift.sdc``       121 kB        shift constraints, 782 commands, written flat
 =======================  ============  ===================================================================
 
 The router's abstract blocks every used layer over the whole die, pins included. The LEF step
 (``scripts/views_lef.py``) opens each pin on its own layer with the largest spacing of that layer,
-72 nm on M4 to M7, and drops the implant layers from the blockages. The kit has one set of RC rules,
-so the SS and FF parasitics come from the same rules, each extracted in the session of its corner.
+72 nm on M4 to M7, and drops the implant layers from the blockages. The LEF is the same as that of
+c7f7357.
 
 Each Liberty file is written in a session with only its corner's libraries loaded, from the
-functional constraints without ``set_driving_cell``. The writer's title line, which names the
-router, is replaced by one that names ``make views``. Two rebuilds from the same database gave
-identical LEF and Liberty files, byte for byte.
+functional constraints without ``set_driving_cell``, on the SPEF below. The writer's title line,
+which names the router, is replaced by one that names ``make views``.
+
+Parasitics
+----------
+
+The router's own extraction held 12% more wire capacitance than sign-off's (261.5 pF against
+232.7 pF at c7f7357, 260.3 pF against 231.0 pF on this layout), so its wires were slower, and the
+Liberty models written on it read up to 4.4 ps better than sign-off on eight rows. The views'
+SPEF is now extracted in OpenROAD from the final DEF (``flow/views_extract.tcl``) the way sign-off
+extracts, with the kit's ``rcx_patterns.rules`` as process corner 0 and these cut resistances:
+
+=====  ===========
+Cut    Ohm per cut
+=====  ===========
+V1-V3  17.2
+V4-V5  11.8
+V6     8.2
+=====  ===========
+
+Sign-off applies no scaling per corner. Its log shows one extraction and one ``write_spef``, and its
+``SS.spef``, ``TT.spef`` and ``FF.spef`` are the same bytes, with the same header (``*C_UNIT 1 PF``,
+``*R_UNIT 1 OHM``, no corner or scale). The views' SPEF of this layout equals sign-off's byte for
+byte apart from the ``*DATE`` line, with 231.0 pF of wire capacitance.
 
 Checks
 ------
@@ -55,117 +76,122 @@ The LEF check reads the final DEF up to its special nets::
   PASS obstruction M7: 47 blocks, 0 of 44 pin shapes covered, open 10303.438 um2 against 11143.924 um2 ...
   PASS lef
 
-The flat SDC check found no ``source`` and no variable outside braces in either mode. A ``$``
-inside braces is part of a cell name (``u_regfile.first[9]$_SDFFE_PP1P_/CLK``) and is allowed.
+The flat SDC check found no ``source`` and no variable outside braces in either mode (782
+commands each). A ``$`` inside braces is part of a cell name
+(``u_regfile.ahb_hrdata[2]$_SDFFE_PP0P_/CLK``) and is allowed.
 
 The sign-off command's rebuilt check, run with ``--only rebuilt`` on this build::
 
   PASS  rebuilt      3 of 3 items passed, 0 s
-          pass views/icic.lef: equals /var/cache/icic/views/views/icic.lef
-          pass views/icic_SS.lib: 0 entries differ from /var/cache/icic/views/views/icic_SS.lib
-          pass views/icic_FF.lib: 0 entries differ from /var/cache/icic/views/views/icic_FF.lib
+          pass views/icic.lef: equals /var/cache/icic/views2/views/icic.lef
+          pass views/icic_SS.lib: 0 entries differ from /var/cache/icic/views2/views/icic_SS.lib
+          pass views/icic_FF.lib: 0 entries differ from /var/cache/icic/views2/views/icic_FF.lib
 
 Every check failed on broken copies:
 
 ==============================  ====================================================  ====================================
 Check                           Broken copy                                           Result
 ==============================  ====================================================  ====================================
-Rebuilt (sign-off command)      one LEF pin moved by 48 nm, one SS setup value        ``FAIL rebuilt 1 of 3 items passed``
-                                -46.61 ps made -40.61 ps
 LEF (``check-lef-broken``)      first signal pin moved from M5 to M6                  ``FAIL shapes``
 LEF (``check-lef-broken``)      ``VDD`` pin put on M8                                 ``FAIL layers``
 Flat SDC                        a ``source`` line added, a ``$load`` in one           ``FAIL`` on both copies
 (``check-views-sdc-broken``)    ``set_load``
-Liberty                         the SS model renamed as the FF model, as when both    ``FAIL`` on all 10 FF rows
-(``check-liberty-broken``)      corners are loaded
+Liberty                         the SS model renamed as the FF model, as when both    ``FAIL`` on all 10 FF rows, by 6.2 to
+(``check-liberty-broken``)      corners are loaded                                    188 ps
 ==============================  ====================================================  ====================================
 
-``make test`` also runs the LEF writer, the LEF check and the flat SDC check on a 20 x 10 um block
-with good and broken copies.
+``make test`` runs the LEF check and the flat SDC check on a 20 x 10 um block with good and broken
+copies. It no longer runs the LEF writer.
 
-Liberty against the block
--------------------------
+Liberty against sign-off
+------------------------
 
 The harness instantiates ``icic`` through its Liberty file, with one neighbour flop for each
-interface on that interface's clock. Each neighbour's clock pin arrives at the early and late
-arrival of the block's reference register, the register from which the flat SDC counts the budgets,
-as the flat block reads them with the clock ports' drivers left out. The harness takes the budgets,
-drivers and loads from the flat SDC, with the reference pin moved to the neighbour. The block's own
-slack is the flat netlist timed in OpenSTA on the same SPEF with the same constraints. The
-sign-off column is the command's figure for the same interface from ``timing/func/*/sta.tsv``. Slacks
-are in ps.
+interface on that interface's clock. The reference register of each clock is the one that sign-off's
+own timing picked at that corner, read from the ``reference`` rows of ``timing/func/<corner>/sta.tsv``:
 
-======  =====  =========  ======  =======  ======  ====  ========
-Corner  Check  Interface  Port    Liberty  Block   Diff  Sign-off
-======  =====  =========  ======  =======  ======  ====  ========
-SS      setup  ahb        input     761.7   762.0   0.3     768.9
-SS      setup  ahb        output   1122.8  1122.9   0.2    1126.7
-SS      setup  car        input      19.6    20.0   0.3      19.3
-SS      setup  car        output    146.6   146.6   0.0     163.3
-SS      setup  irq        output   1217.2  1217.6   0.4    1220.8
-SS      setup  pth        input       9.2     9.9   0.6       8.6
-SS      setup  pth        output    125.8   126.5   0.7     130.8
-SS      setup  rst        input     770.5   770.7   0.3     800.7
-SS      setup  smp        input      31.0    31.4   0.4      32.3
-SS      setup  smp        output    161.6   162.0   0.4     164.8
-FF      hold   ahb        input      11.7    11.9   0.2      10.4
-FF      hold   ahb        output     59.7    59.7   0.0      58.0
-FF      hold   car        input      46.9    49.4   2.6      44.6
-FF      hold   car        output     68.6    68.8   0.2      69.8
-FF      hold   irq        output     59.1    59.1   0.0      57.6
-FF      hold   pth        input      40.8    40.7  -0.1      41.9
-FF      hold   pth        output     95.7    95.9   0.2      91.3
-FF      hold   rst        input      17.2    21.0   3.8      20.5
-FF      hold   smp        input      47.0    48.1   1.1      48.2
-FF      hold   smp        output     80.1    80.2   0.1      76.5
-======  =====  =========  ======  =======  ======  ====  ========
+======  ========  ==============================================================  ==========  ==========
+Corner  Clock     Sign-off's reference register                                   Early (ps)  Late (ps)
+======  ========  ==============================================================  ==========  ==========
+SS      ck_core   ``u_regen.bank_address[17]``                                    282.7       331.6
+SS      ck_fab    ``u_regfile.ahb_hrdata[2]``                                     96.7        113.4
+FF      ck_core   ``u_regen.g_lane[5].u_lane.u_product_q.kept[1][31]``            192.8       222.4
+FF      ck_fab    ``u_regfile.req_set[42]``                                       54.2        65.1
+======  ========  ==============================================================  ==========  ==========
 
-The check passes when the Liberty slack lies at most 5 ps below the block's and at most 0.2 ps above
-it. Only the hold of ``pth`` inputs reads better through the model, by 0.13 ps (40.83 against
-40.70). In the harness the BUFx4 driver sees the model's pin capacitance as one lumped load, where in
-the flat block it drives the port's wire, and its delay comes out 0.17 ps shorter.
+The flat SDC, written in the router, counts the budgets from ``u_regen.linear_term_i[23]`` and
+``u_regfile.ahb_hrdata[2]`` at every corner, so the check moves each reference pin to sign-off's
+register of the corner. The arrivals come from the flat block timed in OpenSTA on
+the views' SPEF, with the clock ports' ``BUFx4`` drivers in place as in sign-off. The neighbours take
+their clock from ports of their own at those arrivals, and the block's clock pins are driven as in
+the constraints. Timed this way, the flat block gives sign-off's slack on the same path within
+0.01 ps on every row.
 
-Three things had to be found before the two agreed:
+The sign-off column is the command's slack for the block's worst path of each interface, from
+``timing/func/SS`` and ``timing/func/FF`` of the whole sign-off run of this layout. Sign-off lists
+only the worst path of each endpoint, and for the ``rst`` inputs at SS the worst endpoint
+(``u_regfile.ahb_hrdata[6]``) is listed with ``ahb_hsize[1]`` as its startpoint, so the flat
+block's figure (770.14 ps) stands in there. Sign-off's worst listed ``rst_fab_n`` path reads
+801.19 ps. The check passes when the Liberty slack lies at most 5 ps below sign-off's and not above
+it. Slacks are in ps.
 
-- The model's arcs to the outputs carry no derate, while its input checks do. Without derates the
-  harness read ``pth_ready`` 583.8 ps after the clock, against 612.4 ps in the router's timing of the
-  flat block, 5% short.
-  The harness therefore gives the constraints' 0.95 and 1.05 to data paths, and the integration
-  notes ask the SoC to derate the block's cell like any other.
-- With ideal clocks OpenSTA takes the model's clock tree delay (284 ps at SS) off its arcs, so the
-  harness uses propagated clocks and sets the neighbours' clock arrivals as net delays.
-- OpenSTA counts an output budget from the reference register's late arrival, and the router's timer
-  from its early one with the common path's pessimism removed. On the same parasitics ``pth_ready``
-  reads 126.5 ps in OpenSTA and 83.2 ps in the router, so the flat block is timed in OpenSTA.
+======  =====  =========  ======  =======  ========  ==========
+Corner  Check  Interface  Port    Liberty  Sign-off  Difference
+======  =====  =========  ======  =======  ========  ==========
+SS      setup  ahb        input    762.52    761.97       +0.55
+SS      setup  ahb        output  1113.74   1114.09       -0.35
+SS      setup  car        input     38.44     39.46       -1.02
+SS      setup  car        output   141.61    141.56       +0.06
+SS      setup  irq        output  1219.60   1220.12       -0.53
+SS      setup  pth        input     32.54     32.49       +0.05
+SS      setup  pth        output   161.01    161.35       -0.34
+SS      setup  rst        input    771.09    770.14       +0.95
+SS      setup  smp        input     31.52     31.72       -0.21
+SS      setup  smp        output   174.29    174.59       -0.30
+FF      hold   ahb        input      1.49      1.90       -0.41
+FF      hold   ahb        output    59.96     59.21       +0.75
+FF      hold   car        input     29.50     31.30       -1.79
+FF      hold   car        output    67.90     68.13       -0.23
+FF      hold   irq        output    59.01     58.23       +0.78
+FF      hold   pth        input     28.81     28.33       +0.48
+FF      hold   pth        output    87.71     87.92       -0.21
+FF      hold   rst        input      5.35      5.68       -0.34
+FF      hold   smp        input     27.71     29.17       -1.46
+FF      hold   smp        output    74.24     74.41       -0.17
+======  =====  =========  ======  =======  ========  ==========
 
-Against the sign-off figures, the model reads better on eight rows, by up to 4.4 ps: setup of the
-``car`` and ``pth`` inputs at SS, and hold of the ``ahb`` and ``car`` inputs and of the ``ahb``,
-``irq``, ``pth`` and ``smp`` outputs at FF. It reads up to 16.7 ps worse on setup of the ``car``
-outputs. The cause is the extraction. Timed in OpenSTA on the sign-off command's own SPEF, the flat
-block gives the sign-off figures at FF within 1.2 ps. Hold of the ``car`` inputs, for example, reads
-43.8 ps there, 44.6 ps at sign-off and 49.4 ps on the router's SPEF. The router's SPEF holds
-261.5 pF of wire capacitance and the command's 232.7 pF, 12% less, so the router's wires are slower,
-which costs setup and adds hold.
+Against c7f7357, where the models read up to 4.4 ps better on eight rows, they now read at most
+0.95 ps better, and at most 1.79 ps worse. The check still fails on the seven rows with a positive
+difference, because no allowance is made for reading better.
 
-Models written in the same sessions but on the command's SPEF came within 3.7 ps below the flat
-block and 0.1 ps above it, and read at most 2.1 ps above the sign-off figures at FF (hold of the
-``car``, ``pth`` and ``smp`` outputs) and 4.7 ps above at SS (setup of the ``ahb`` inputs). What remains comes from the reference registers. The flat SDC, written in the router,
-counts the budgets from ``u_fft.u_butterfly.g_multiplier[1].u_cmul.left_re_q[58]`` and
-``u_regfile.first[9]``, and the command from ``u_core_link.pend_period[12]`` and
-``u_regfile.first[2]``, whose early and late arrivals lie apart by other amounts.
+Most of what remains comes from the clock pin's transition. The models are written with an ideal
+clock at the pin, and their tables rise with the pin's transition faster than the flat block does.
+Sign-off drives the clock ports through ``BUFx4``, which gives ``ck_fab`` 13.6 ps at FF and 27.7 ps
+at SS in the harness. Timed with ideal clocks at both ends, the same models came within 1.85 ps
+below the flat block and 0.44 ps above it.
+
+- Hold of ``irq`` at FF: the model's clock-to-output arc grows from 115.88 ps at an ideal clock to
+  118.31 ps with the driver, and the flat block's path from the pin from 115.87 ps to 116.63 ps,
+  1.67 ps less. The driver sees the model's pin capacitance as one lumped load where the flat block
+  has the port's wire, and its delay is 4.90 ps against 5.80 ps, which takes back 0.90 ps.
+- Setup of ``ahb_hsize[1]`` at SS: the model's setup arc reads 0.96 ps better than the flat path,
+  the faster clock driver takes back 0.47 ps and the data port's driver adds 0.06 ps.
+- Hold of the ``pth`` inputs at FF reads better by 0.44 ps with ideal clocks too, so it comes from
+  the model's hold table for ``pth_data[19]`` rather than from the clock. Its cause was not found.
 
 Open items
 ----------
 
-- The Liberty files read up to 4.4 ps better than the sign-off command's own figures on eight rows,
-  as above. Reading the command's SPEF would narrow that to 4.7 ps at SS and 2.1 ps at FF, but would
-  tie the views to a sign-off run, and the reference registers would still differ.
-- The 0.13 ps by which the ``pth`` input hold reads better through the model is inside the check's
-  0.2 ps allowance for lumped pin loads.
+- The Liberty check fails on seven rows, which read 0.05 to 0.95 ps better than sign-off: setup of
+  the ``ahb``, ``pth`` and ``rst`` inputs and of the ``car`` outputs at SS, and hold of the ``pth``
+  inputs and of the ``ahb`` and ``irq`` outputs at FF. Except for the ``pth`` inputs at FF, the
+  cause is the models' response to the clock pin's transition, as above. Writing the models with
+  the clock ports' transition in place was not tried.
+- For the ``rst`` inputs at SS, sign-off does not list the port's worst path, and the flat block's
+  figure stands in for sign-off's.
 - The LEF carries no antenna values for the pins, and no SoC has yet routed to it.
 - No model of the shift mode is written, and the ``scan_*`` ports, ``rst_core_n`` and ``scan_en``
   have no row in the table, since they carry no budget of their own in the functional mode.
-- CI stops at the routed ECO, so it runs the view scripts only on the small block of ``make test``.
+- CI stops at the routed ECO, so it runs no view script.
 - On a build copied from elsewhere, give make ``-o BUILD/final/icic.def -o BUILD/final/icic.gds``, or it
-  rebuilds the whole flow because the checkout is newer than the copy. It did so once here, and the
-  final DEF came out with the same checksum.
+  rebuilds the whole flow because the checkout is newer than the copy.
