@@ -185,8 +185,10 @@ Open items
 - The Liberty check fails on seven rows, which read 0.05 to 0.95 ps better than sign-off: setup of
   the ``ahb``, ``pth`` and ``rst`` inputs and of the ``car`` outputs at SS, and hold of the ``pth``
   inputs and of the ``ahb`` and ``irq`` outputs at FF. Except for the ``pth`` inputs at FF, the
-  cause is the models' response to the clock pin's transition, as above. Writing the models with
-  the clock ports' transition in place was not tried.
+  cause is the models' response to the clock pin's transition, as above. A model written with
+  ``set_input_transition`` on the clock ports (10.0 ps on ``ck_core`` and 13.6 ps on ``ck_fab`` at
+  FF) came out the same byte for byte, so the writer does not take the pin's transition into
+  account, and the rows stay open.
 - For the ``rst`` inputs at SS, sign-off does not list the port's worst path, and the flat block's
   figure stands in for sign-off's.
 - The LEF carries no antenna values for the pins, and no SoC has yet routed to it.
