@@ -128,7 +128,8 @@ the constraints. Timed this way, the flat block gives sign-off's slack on the sa
 0.01 ps on every row.
 
 The sign-off column is the command's slack for the block's worst path of each interface, from
-``timing/func/SS`` and ``timing/func/FF`` of the whole sign-off run of this layout. Sign-off lists
+``timing/func/SS`` and ``timing/func/FF`` of the whole sign-off run of this layout, whose slack
+check passed (``PASS slack 36 of 36 items passed``). Sign-off lists
 only the worst path of each endpoint, and for the ``rst`` inputs at SS the worst endpoint
 (``u_regfile.ahb_hrdata[6]``) is listed with ``ahb_hsize[1]`` as its startpoint, so the flat
 block's figure (770.14 ps) stands in there. Sign-off's worst listed ``rst_fab_n`` path reads
