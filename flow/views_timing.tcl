@@ -33,13 +33,14 @@ read_sdc $out/icic_${corner}_model.sdc
 set_propagated_clock [all_clocks]
 puts [format "views %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
 
-# Write the model, and give it a title line of its own in place of the writer's
+# Write the model, and give it a title line of its own in place of the writer's. The guard band is added to
+# this file after the session.
 write_timing_model -library_name icic_$corner $out/icic_${corner}_raw.lib
 set file [open $out/icic_${corner}_raw.lib]
 set text [read $file]
 close $file
 regsub {^/\*[^\n]*\*/\n} $text {} text
-set file [open $out/icic_$corner.lib w]
+set file [open $out/icic_${corner}_unguarded.lib w]
 puts -nonewline $file "/* icic at $corner, func mode: written by make views (flow/views_timing.tcl) from the final layout */\n$text"
 close $file
 file delete $out/icic_${corner}_raw.lib

@@ -36,11 +36,13 @@ $(VIEWS_DIR)/icic_SS.spef $(VIEWS_DIR)/icic_FF.spef &: $(BUILD)/final/icic.def f
 	mkdir -p $(VIEWS_DIR)
 	$(call logged,$(RUN_EXTRACT) flow/views_extract.tcl,$(VIEWS_DIR)/extract.log)
 
-# Timing model of each corner on its parasitics, each in a session of its own
+# Timing model of each corner on its parasitics, each in a session of its own, then the guard band that makes it
+# pessimistic where the writer's ideal clock pin reads better than sign-off
 $(VIEWS_DIR)/icic_%.lib: $(VIEWS_DIR)/icic_%.spef $(BUILD)/final/icic.def flow/views_timing.tcl flow/settings.tcl \
-    constraints/func.sdc
+    constraints/func.sdc scripts/views_guard.py
 	$(call logged,CORNER=$* $(RUN_VIEWS) flow/views_timing.tcl,$(VIEWS_DIR)/timing_$*.log)
 	grep "^views" $(VIEWS_DIR)/timing_$*.log
+	python3 scripts/views_guard.py --corner $* --model $(VIEWS_DIR)/icic_$*_unguarded.lib --out $@
 
 # Constraints of each mode, written flat on the slow corner's parasitics
 $(VIEWS_DIR)/icic_func.sdc $(VIEWS_DIR)/icic_shift.sdc: $(VIEWS_DIR)/icic_%.sdc: $(VIEWS_DIR)/icic_SS.spef \

@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+# Guard band on the Liberty models
+
+import argparse
+import re
+import sys
+from decimal import Decimal
+
+# The writer takes an ideal clock at the clock pins, so its arcs miss the block's response to the clock driver's
+# transition and read up to 0.95 ps better than sign-off. One band above that makes both models pessimistic.
+GUARD_BAND = Decimal("1.0")
+
+# Sign of the band on each kind of table at each corner: the slow model serves setup, the fast one hold
+SIGNS = {
+    "SS": {"constraint": 1, "delay": 1},
+    "FF": {"constraint": 1, "delay": -1},
+}
+CONSTRAINT_TYPES = ("setup_rising", "hold_rising")
+DELAY_TYPES = ("rising_edge",)
+CONSTRAINT_TABLES = ("rise_constraint", "fall_constraint")
+DELAY_TABLES = ("cell_rise", "cell_fall")
+NUMBER = re.compile(r"-?\d+(?:\.\d+)?")
+
+
+def fail(message):
+    print(f"views_guard: {message}")
+    sys.exit(1)
+
+
+def shift(text, offset):
+    # Move every number of a values line, never below 0 on a delay, written as the writer writes them
+    def moved(match):
+        value = Decimal(match.group(0)) + offset
+        if offset < 0:
+            value = max(value, Decimal(0))
+        return format(value.normalize(), "f")
+    return NUMBER.sub(moved, text)
+
+
+def guard(lines, corner):
+    units = [line for line in lines if re.match(r"\s*time_unit\s*:", line)]
+    if len(units) != 1 or not re.search(r':\s*"1ps"\s*;', units[0]):
+        fail(f"the time unit must be 1ps, found {[line.strip() for line in units]}")
+
+    out, counts = [], {"constraint": 0, "delay": 0}
+    direction, timing_type, kind, in_values = None, None, None, False
+    for number, line in enumerate(lines, 1):
+        stripped = line.strip()
+
+        # Follow the pin, its timing group and the table being read
+        match = re.match(r"direction\s*:\s*(\w+)\s*;", stripped)
+        if match:
+            direction = match.group(1)
+        if stripped.startswith("timing()") or stripped.startswith("timing ()"):
+            timing_type = None
+        match = re.match(r"timing_type\s*:\s*(\w+)\s*;", stripped)
+        if match:
+            timing_type = match.group(1)
+        match = re.match(r"(\w+)\s*\(", stripped)
+        if match and stripped.endswith("{"):
+            table = match.group(1)
+            kind = None
+            if table in CONSTRAINT_TABLES and timing_type in CONSTRAINT_TYPES:
+                kind = "constraint"
+                wanted = "input"
+            elif table in DELAY_TABLES and timing_type in DELAY_TYPES:
+                kind = "delay"
+                wanted = "output"
+            if kind and direction != wanted:
+                fail(f"line {number}: {timing_type} {table} on an {direction} pin")
+            if kind:
+                counts[kind] += 1
+
+        # Shift the values of a chosen table, which may run over several lines
+        if kind and (stripped.startswith("values") or in_values):
+            head, paren, rest = line.partition("(") if not in_values else ("", "", line)
+            line = head + paren + shift(rest, GUARD_BAND * SIGNS[corner][kind])
+            in_values = not stripped.endswith(");")
+        if stripped == "}" and not in_values:
+            kind = None
+        out.append(line)
+    return out, counts
+
+
+def main():
+    parser = argparse.ArgumentParser(description="add the guard band to a Liberty model")
+    parser.add_argument("--corner", required=True, choices=sorted(SIGNS))
+    parser.add_argument("--model", required=True, help="Liberty model as the writer wrote it")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    lines = open(args.model).read().splitlines(keepends=True)
+    if not lines or not lines[0].startswith("/*"):
+        fail(f"no title line in {args.model}")
+    guarded, counts = guard(lines[1:], args.corner)
+    if not counts["constraint"] or not counts["delay"]:
+        fail(f"no constraint or clock-to-output table in {args.model}: {counts}")
+
+    title = (f"/* icic at {args.corner}, func mode: written by make views (flow/views_timing.tcl) from the final "
+             f"layout, with a guard band of {GUARD_BAND} ps (scripts/views_guard.py) */\n")
+    with open(args.out, "w") as out:
+        out.write(title + "".join(guarded))
+    signs = SIGNS[args.corner]
+    print(f"views_guard {args.corner}: {counts['constraint']} setup and hold tables {signs['constraint']:+d} x "
+          f"{GUARD_BAND} ps, {counts['delay']} clock-to-output tables {signs['delay']:+d} x {GUARD_BAND} ps")
+
+
+if __name__ == "__main__":
+    main()
