@@ -24,8 +24,8 @@ File                     Size          Contents
                                        ``fakeram_256x64``, and no shape above M7
 ``icic.lef``             58 kB         ``CLASS BLOCK``, 444.42 x 342.36 um, 254 signal pins on M4 and M5,
                                        ``VDD`` and ``VSS`` as the 22 M7 feed straps each, M1 to M7 blocked
-``icic_SS.lib``          625 kB        functional mode at SS, 461 timing groups
-``icic_FF.lib``          632 kB        functional mode at FF, 461 timing groups
+``icic_SS.lib``          625 kB        functional mode at SS, 461 timing groups, 1.0 ps guard band
+``icic_FF.lib``          632 kB        functional mode at FF, 461 timing groups, 1.0 ps guard band
 ``icic_SS.spef``         245 MB        routed wires, kit rules, as sign-off extracts them
 ``icic_FF.spef``         245 MB        the same file as ``icic_SS.spef``
 ``icic.v``               13 MB         netlist without taps and fillers, for simulation
@@ -41,7 +41,8 @@ c7f7357.
 
 Each Liberty file is written in a session with only its corner's libraries loaded, from the
 functional constraints without ``set_driving_cell``, on the SPEF below. The writer's title line,
-which names the router, is replaced by one that names ``make views``.
+which names the router, is replaced by one that names ``make views``. ``scripts/views_guard.py`` then
+adds the guard band described below.
 
 Parasitics
 ----------
@@ -96,8 +97,8 @@ LEF (``check-lef-broken``)      first signal pin moved from M5 to M6            
 LEF (``check-lef-broken``)      ``VDD`` pin put on M8                                 ``FAIL layers``
 Flat SDC                        a ``source`` line added, a ``$load`` in one           ``FAIL`` on both copies
 (``check-views-sdc-broken``)    ``set_load``
-Liberty                         the SS model renamed as the FF model, as when both    ``FAIL`` on all 10 FF rows, by 6.2 to
-(``check-liberty-broken``)      corners are loaded                                    188 ps
+Liberty                         the SS model renamed as the FF model, as when both    ``FAIL`` on all 10 FF rows, by 7.2 to
+(``check-liberty-broken``)      corners are loaded                                    189 ps
 ==============================  ====================================================  ====================================
 
 ``make test`` runs the LEF check and the flat SDC check on a 20 x 10 um block with good and broken
@@ -136,40 +137,49 @@ block's figure (770.14 ps) stands in there. Sign-off's worst listed ``rst_fab_n`
 801.19 ps. The check passes when the Liberty slack lies at most 5 ps below sign-off's and not above
 it. Slacks are in ps.
 
-======  =====  =========  ======  =======  ========  ==========
-Corner  Check  Interface  Port    Liberty  Sign-off  Difference
-======  =====  =========  ======  =======  ========  ==========
-SS      setup  ahb        input    762.52    761.97       +0.55
-SS      setup  ahb        output  1113.74   1114.09       -0.35
-SS      setup  car        input     38.44     39.46       -1.02
-SS      setup  car        output   141.61    141.56       +0.06
-SS      setup  irq        output  1219.60   1220.12       -0.53
-SS      setup  pth        input     32.54     32.49       +0.05
-SS      setup  pth        output   161.01    161.35       -0.34
-SS      setup  rst        input    771.09    770.14       +0.95
-SS      setup  smp        input     31.52     31.72       -0.21
-SS      setup  smp        output   174.29    174.59       -0.30
-FF      hold   ahb        input      1.49      1.90       -0.41
-FF      hold   ahb        output    59.96     59.21       +0.75
-FF      hold   car        input     29.50     31.30       -1.79
-FF      hold   car        output    67.90     68.13       -0.23
-FF      hold   irq        output    59.01     58.23       +0.78
-FF      hold   pth        input     28.81     28.33       +0.48
-FF      hold   pth        output    87.71     87.92       -0.21
-FF      hold   rst        input      5.35      5.68       -0.34
-FF      hold   smp        input     27.71     29.17       -1.46
-FF      hold   smp        output    74.24     74.41       -0.17
-======  =====  =========  ======  =======  ========  ==========
+======  =====  =========  ======  =======  ========  ==========  ==========
+Corner  Check  Interface  Port    Liberty  Sign-off  Difference  No band
+======  =====  =========  ======  =======  ========  ==========  ==========
+SS      setup  ahb        input    761.52    761.97       -0.45       +0.55
+SS      setup  ahb        output  1112.69   1114.09       -1.40       -0.35
+SS      setup  car        input     37.44     39.46       -2.02       -1.02
+SS      setup  car        output   140.56    141.56       -0.99       +0.06
+SS      setup  irq        output  1218.55   1220.12       -1.58       -0.53
+SS      setup  pth        input     31.54     32.49       -0.95       +0.05
+SS      setup  pth        output   159.96    161.35       -1.39       -0.34
+SS      setup  rst        input    770.09    770.14       -0.05       +0.95
+SS      setup  smp        input     30.52     31.72       -1.21       -0.21
+SS      setup  smp        output   173.24    174.59       -1.35       -0.30
+FF      hold   ahb        input      0.49      1.90       -1.41       -0.41
+FF      hold   ahb        output    59.01     59.21       -0.20       +0.75
+FF      hold   car        input     28.50     31.30       -2.79       -1.79
+FF      hold   car        output    66.95     68.13       -1.18       -0.23
+FF      hold   irq        output    58.06     58.23       -0.17       +0.78
+FF      hold   pth        input     27.81     28.33       -0.52       +0.48
+FF      hold   pth        output    86.76     87.92       -1.16       -0.21
+FF      hold   rst        input      4.35      5.68       -1.34       -0.34
+FF      hold   smp        input     26.71     29.17       -2.46       -1.46
+FF      hold   smp        output    73.29     74.41       -1.12       -0.17
+======  =====  =========  ======  =======  ========  ==========  ==========
 
-Against c7f7357, where the models read up to 4.4 ps better on eight rows, they now read at most
-0.95 ps better, and at most 1.79 ps worse. The check still fails on the seven rows with a positive
-difference, because no allowance is made for reading better.
+The last column is the difference of the models as the writer left them. Against c7f7357, where
+the models read up to 4.4 ps better on eight rows, those read at most 0.95 ps better, and at most
+1.79 ps worse. With the guard band every row reads 0.05 to 2.79 ps worse than sign-off, and the
+check passes::
 
-Most of what remains comes from the clock pin's transition. The models are written with an ideal
-clock at the pin, and their tables rise with the pin's transition faster than the flat block does.
-Sign-off drives the clock ports through ``BUFx4``, which gives ``ck_fab`` 13.6 ps at FF and 27.7 ps
-at SS in the harness. Timed with ideal clocks at both ends, the same models came within 1.85 ps
-below the flat block and 0.44 ps above it.
+  PASS liberty: 20 interface slacks through the models lie between 0.0 ps above and 5.0 ps below sign-off's own
+
+Each row moves by 1.00 ps, except the output rows, which move by the band times the derate the
+harness applies to the model's arcs (1.05 ps at SS, 0.95 ps at FF).
+
+Optimism of the written models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most of what the written models gain on sign-off comes from the clock pin's transition. The models
+are written with an ideal clock at the pin, and their tables rise with the pin's transition faster
+than the flat block does. Sign-off drives the clock ports through ``BUFx4``, which gives ``ck_fab``
+13.6 ps at FF and 27.7 ps at SS in the harness. Timed with ideal clocks at both ends, the same
+models came within 1.85 ps below the flat block and 0.44 ps above it.
 
 - Hold of ``irq`` at FF: the model's clock-to-output arc grows from 115.88 ps at an ideal clock to
   118.31 ps with the driver, and the flat block's path from the pin from 115.87 ps to 116.63 ps,
@@ -180,16 +190,45 @@ below the flat block and 0.44 ps above it.
 - Hold of the ``pth`` inputs at FF reads better by 0.44 ps with ideal clocks too, so it comes from
   the model's hold table for ``pth_data[19]`` rather than from the clock. Its cause was not found.
 
+A model written with ``set_input_transition`` on the clock ports (10.0 ps on ``ck_core`` and
+13.6 ps on ``ck_fab`` at FF) came out the same byte for byte, so the writer does not take the pin's
+transition into account.
+
+Guard band
+~~~~~~~~~~
+
+Because the writer cannot be given the clock's transition, each model is made pessimistic for the
+check it serves by a guard band of 1.0 ps, above the largest optimism measured (0.95 ps). The band
+is set once, in ``scripts/views_guard.py``, which runs after the writer and checks that the time
+unit is ``1ps`` first. It changes these tables and leaves the transition and capacitance tables
+alone:
+
+=======  ======================================  ================================
+Model    Setup and hold tables of the inputs     Clock-to-output delays
+=======  ======================================  ================================
+SS       +1.0 ps (558 tables)                    +1.0 ps (348 tables)
+FF       +1.0 ps (558 tables)                    -1.0 ps, not below 0 (348 tables)
+=======  ======================================  ================================
+
+The step fails on a model whose time unit is not ``1ps``
+(``views_guard: the time unit must be 1ps, found ['time_unit : "1ns";']``). Written twice from the
+layout, the guarded models were the same bytes.
+
+One table per arc cannot make the clock-to-output delays pessimistic for both checks. The SS model's
+outputs therefore read 1.0 ps better than the block for hold at SS, and the FF model's outputs
+1.0 ps better for setup at FF. The whole sign-off run gives those paths at least 121.25 ps (output
+hold at SS, ``ahb_hrdata[2]``) and 257.86 ps (output setup at FF, ``car_valid``), so the 1.0 ps is small
+beside them. The integration notes list the margin of each interface and tell the SoC to time setup
+with the SS model and hold with the FF model.
+
 Open items
 ----------
 
-- The Liberty check fails on seven rows, which read 0.05 to 0.95 ps better than sign-off: setup of
-  the ``ahb``, ``pth`` and ``rst`` inputs and of the ``car`` outputs at SS, and hold of the ``pth``
-  inputs and of the ``ahb`` and ``irq`` outputs at FF. Except for the ``pth`` inputs at FF, the
-  cause is the models' response to the clock pin's transition, as above. A model written with
-  ``set_input_transition`` on the clock ports (10.0 ps on ``ck_core`` and 13.6 ps on ``ck_fab`` at
-  FF) came out the same byte for byte, so the writer does not take the pin's transition into
-  account, and the rows stay open.
+- The models carry a 1.0 ps guard band in place of the clock pin's transition, which the writer
+  ignores. The cause of the 0.48 ps by which the ``pth`` inputs' hold at FF read better was not
+  found, so the band covers it without explaining it.
+- The output arcs are not guarded for the other corner's check (output hold at SS, output setup at
+  FF), as above.
 - For the ``rst`` inputs at SS, sign-off does not list the port's worst path, and the flat block's
   figure stands in for sign-off's.
 - The LEF carries no antenna values for the pins, and no SoC has yet routed to it.
