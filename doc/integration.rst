@@ -34,8 +34,29 @@ delay off the block's arcs, as if the clock reached the block's registers at its
 time the block's interfaces with propagated clocks. The arcs to the outputs carry no derate, so apply
 the SoC's derates to the block's cell as to any other. The block's own constraints use 0.95 and
 1.05. The kit has one set of RC rules, so the SS and FF SPEF are the same extraction, made as at
-sign-off. The models were written with an ideal transition at the clock pins, and with the 14 to
-28 ps that a BUFx4 gives there they read up to 1 ps better than the block's own timing.
+sign-off.
+
+The models were written with an ideal transition at the clock pins, and with the 14 to 28 ps that a
+BUFx4 gives there they read up to 0.95 ps better than the block's own timing. Each model therefore
+carries a guard band of 1.0 ps for the check of its corner. In both models the setup and hold
+constraints of the inputs are 1.0 ps larger. The clock-to-output delays are 1.0 ps longer in the SS
+model and 1.0 ps shorter in the FF model. Time setup with ``icic_SS.lib`` and hold with
+``icic_FF.lib``, and the models read 0.05 to 2.8 ps worse than the block's sign-off.
+
+Note that the band on the outputs works against the other check. The SS model's outputs read 1.0 ps
+better than the block for hold at SS, and the FF model's outputs read 1.0 ps better for setup at FF.
+The block's sign-off gives those paths the worst slacks below, against the budgets of the block's
+own constraints, so the 1.0 ps is small beside them:
+
+=========  ===================  ====================
+Outputs    Hold at SS (ps)      Setup at FF (ps)
+=========  ===================  ====================
+``ahb_``   121.25               1248.78
+``car_``   130.26               257.86
+``irq``    121.42               1300.52
+``pth_``   183.99               285.71
+``smp_``   176.41               306.67
+=========  ===================  ====================
 
 The set-up script removes M8, M9 and their vias from the installed kit's technology LEF, RC
 settings and layer map at build time, so that the kit's decks still apply. Use the same variant for
