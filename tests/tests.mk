@@ -8,7 +8,7 @@ test: test-signoff test-model test-cases test-units test-checks
 
 # Run sign-off's source-only checks: the lock, the design, every bench run, coverage and mutants
 test-signoff:
-	signoff run signoff/icic.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(TEST_DIR)/signoff
+	signoff run signoff/icic.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(TEST_DIR)/signoff -j 8
 
 # Run the model's own tests, require every saturation bound of the transform in the cases, and write
 # the unit vectors with their read-back check
