@@ -62,6 +62,25 @@ The set-up script removes M8, M9 and their vias from the installed kit's technol
 settings and layer map at build time, so that the kit's decks still apply. Use the same variant for
 the SoC, which drops M8 and M9 too.
 
+Outline and pins
+----------------
+
+The die is 444.42 x 342.36 um (152,152 um2), with the core 1.08 um inside it on every side. It was
+fixed at the RTL freeze and does not move with later changes. The pins stand on M4 on the west and
+east edges and on M5 on the south edge, in the order of ``constraints/icic.pins``:
+
+=======  ========================================================================================
+Edge     Ports, west and east from south to north, south from west to east
+=======  ========================================================================================
+West     ``smp_`` (valid, last, symbol, data, ready), then ``pth_`` in the same order
+East     ``car_ready``, ``car_valid``, ``car_last``, ``car_data[47:0]``
+South    ``ck_core``, ``ck_fab``, ``rst_core_n``, ``rst_fab_n`` at the southwest corner, then
+         ``ahb_`` and ``irq``, then ``scan_en`` and the ``scan_in`` and ``scan_out`` pairs
+=======  ========================================================================================
+
+The block routes on M1 to M7 and the LEF blocks all seven layers over the whole die, so no SoC net
+can cross the block. Route around it, and reach each pin from outside its edge.
+
 Clocks and resets
 -----------------
 
@@ -71,6 +90,19 @@ insertion delay from that pin to its registers and SRAMs is held at 380 ps or le
 carriers with it. The port budgets count from the mean clock arrival at the block's port registers,
 so a neighbour balanced to the same insertion delay sees them as stated.
 
+Balance the SoC's tree to the block's mean clock arrival at its port registers. The whole sign-off
+run of 7f48ebf measured these from the clock pins:
+
+============  ==================  ==================
+Clock         SS, 0.63 V, 100 C   FF
+============  ==================  ==================
+``ck_core``   307.2 ps            207.6 ps
+``ck_fab``    104.8 ps            62.1 ps
+============  ==================  ==================
+
+Over every register and SRAM clock pin, the insertion delay of ``ck_core`` at SS is at most
+336.2 ps and its skew 28.8 ps (clock tree check of the same run).
+
 ``ck_fab`` is the 350 MHz fabric clock of the AHB-Lite register port, asynchronous to ``ck_core``.
 Every crossing between the two is inside the block.
 
@@ -78,6 +110,14 @@ Every crossing between the two is inside the block.
 synchronizes both edges. ``ck_core`` must run for the reset to take effect, and the ready and valid
 outputs fall three edges after the reset is seen. ``rst_fab_n`` is the fabric's HRESETn, which the
 SoC must release on a ``ck_fab`` edge. The two resets may be used alone or together.
+
+A core reset alone stops the core and ends the streams. The register file keeps serving the bus,
+reads STATUS.CORE_RESET as 1 and sets FRAME_CUT. A carrier frame that the reset cuts ends without
+``car_last``, and after the release the block drops samples up to the next ``smp_last``. A fabric
+reset alone returns the registers to their reset values while the core keeps processing with its
+active configuration, and the core takes the reset values at the next symbol start. After either
+reset the register file sends its whole configuration again, so poll STATUS.PENDING before relying
+on a new setting. The interface document gives the cycle-by-cycle behaviour.
 
 Timing budgets
 --------------
@@ -101,9 +141,20 @@ Power
 The block is fed at M7 points on a 40 um pitch, two 0.544 um straps per net at each feed column,
 which the SoC grid must land on. The first column starts 12.35 um from the west edge of the die,
 over the path macros, and the points stand at 11.18 um and every 40 um above it. The LEF abstract
-gives the straps as the supply pins. The block's static drop, at most 2.5% of 0.63 V per rail at the
-slow corner, is the block's own share. The SoC's drop above the feed points adds to it, so the
-SoC must budget its own share from what remains of its limit.
+gives the straps as the supply pins. The coordinates below are those that
+``scripts/power_sources.py`` reads from the final layout, in um from the die's southwest corner:
+
+=======  ============================================  ==========================================
+Net      Strap centres (x), in each of 11 columns       Feed points (y) on every strap
+=======  ============================================  ==========================================
+VDD      14.168 and 17.256, plus 40 k (k = 0 to 10)    11.18, plus 40 j (j = 0 to 8)
+VSS      12.624 and 15.712, plus 40 k (k = 0 to 10)    11.18, plus 40 j (j = 0 to 8)
+=======  ============================================  ==========================================
+
+The block's static drop, at most 2.5% of 0.63 V per rail at the slow corner with every macro active,
+is its own share. The whole sign-off run of 7f48ebf measured 2.31% on VDD and 2.37% on VSS from
+ideal supplies at these points. The SoC's drop down to the feed points adds to it, so keep the
+SoC's share within what its own limit leaves above the block's 2.5%.
 
 Test
 ----
@@ -115,3 +166,14 @@ flops are not on the chains. Each chain's last flop reaches its ``scan_out`` bit
 gate with ``scan_en``, so ``scan_out`` is low whenever ``scan_en`` is low, from the first cycle of
 reset on, and shows the chains only in the shift mode. The shift sees the last flop's value
 unchanged.
+
+Estimates
+---------
+
+The kit gives the SRAM macros a typical timing view only, so every path into or out of a macro is
+timed with a 10% derate on the macro instead of its own slow and fast views, and the figures that
+rest on those paths are estimates: the block's slack on paths through the macros, the Liberty
+models' arcs that pass a macro, and the macros' share of the power (252.8 mW of 285.8 mW in the
+run of 7f48ebf). The power and the static drop add the specification's 3 mW per 2048x39 or 256x128
+macro and 2 mW per 256x64 macro, all active, to what the macros' typical views give, and rest on no
+measured macro current.
