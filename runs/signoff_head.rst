@@ -1,0 +1,84 @@
+Whole sign-off runs of the closure
+==================================
+
+Each run below is ``make signoff`` from a clean clone of the named commit, with a fresh build
+folder. It rebuilds the block from the RTL to the GDS, runs the sign-off command on the final
+layout and then every one of the project's own checks on it.
+
+Run of 7f48ebf
+--------------
+
+This commit brought three changes to the layout since the run of c7f7357 (``signoff_whole.rst``).
+The scan stitching ends each chain on an AND gate with ``scan_en``, because the four-state reset
+check of the final netlist had read nine ``scan_out`` bits unknown, from chains that end on datapath
+registers without reset. The floorplan takes the die frozen at the RTL freeze as its input instead
+of deriving it, and the locked limits gained the die area goal (152,100 to 152,200 um2). The
+floorplan DEF came out identical to that of c7f7357. The gates on ``scan_out`` changed the placement,
+and the routed slack before the ECO rose from -22.7 ps to +18.8 ps, so the ECO had 510 nets to route
+again instead of 3,759.
+
+The command ran with ``--record``. The first start in the clone stopped at once, because the clone
+had no locked limits beside it and the lock check gave N/A. The command was started again in the
+same build folder once the locked files were beside the clone, and the flow's results were taken
+as built. The command's lines::
+
+  PASS  lock         2 of 2 items passed
+  PASS  size, structure, design, bench, placement, crossings, equiv, coverage, lvs, grid, rtl
+  PASS  macros       15 of 15 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed     setup_slack_ns=0.029138  hold_slack_ns=0.001895
+  PASS  corners, parasitics
+  PASS  power        4 of 4 items passed       power_mw=285.8
+  PASS  gatesim      24 of 24 items passed
+  PASS  clocks, constrained, exceptions, sdc
+  PASS  ir           2 of 2 items passed       VDD 2.31%, VSS 2.37% (14.9 mV)
+  PASS  routing      6 of 6 items passed
+  PASS  mutants      2 of 2 items passed       28 of 30, 18 of 20
+  PASS  drc          3 of 3 items passed       0 violations
+  PASS  goals        5 of 5 items passed       die_area_um2=152151.6
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS icic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The mutant check left 29 (all modules) and 94 and 105 (control logic) as survivors, which the unit
+benches settle (``mutants_survivors.rst``). Then the project's own checks, every one of which passed:
+
+======================  ======================================================  ========
+Check                   Result                                                  Verdict
+======================  ======================================================  ========
+SLVT share              25.16% of 104,117 cells, limit 35%                      pass
+Floorplan and scan      die as frozen, 61.98% at the start, macros, pins,       pass
+                        keep-outs, layers, 16 chains of 172 to 686 flops
+Clock tree at SS        insertion 336.2 ps (380), skew 28.8 ps (60)             pass
+GDS layers              no shape above M7                                       pass
+Scan chains             16 chains hold all 10,458 scan flops, each gated        pass
+Scan shift              16 chains shifted 718 bits each                         pass
+Four-state reset        every control output known in 400 core cycles           pass
+Equivalence             placed netlist = RTL (scan_out compared, 152 s),        pass
+                        final netlist = placed netlist (2 s)
+======================  ======================================================  ========
+
+The command's ``runs/signoff.csv`` and the layout picture ``runs/route.png`` come from this run.
+
+=================================  ============  ==============  ==============
+Figure                             Limit         c7f7357         7f48ebf
+=================================  ============  ==============  ==============
+Setup slack, worst mode, SS        0 ps          +8.6 ps         +29.1 ps
+Hold slack, worst mode, FF         0 ps          +3.8 ps         +1.9 ps
+Static drop, VDD and VSS           2.5%          2.31%, 2.37%    2.31%, 2.37%
+Power on the workload              none          287.3 mW        285.8 mW
+Die area                           152,100 to    152,151.6 um2   152,151.6 um2
+                                   152,200 um2
+Insertion delay, skew at SS        380, 60 ps    338.9, 28.2 ps  336.2, 28.8 ps
+SLVT share                         35%           24.24%          25.16%
+``scan_out`` known after reset     16 of 16      7 of 16         16 of 16
+Own checks                         all pass      7 of 8          8 of 8
+=================================  ============  ==============  ==============
+
+Hold at FF is the thinnest figure, 1.9 ps against the flow's 8.1 ps. Sign-off's extraction and
+timer read the fast corner differently from the router's, as in the earlier runs, and the margin
+was not widened further.
