@@ -367,3 +367,11 @@ M6 to M7 vias use a cut pitch of 0.34 um by 0.08 um to keep the deck's via spaci
 must stay within 2.5% of 0.63 V on each rail at the slow corner, with 3 mW on each 2048x39 and
 256x128 macro and 2 mW on each 256x64 macro. The 37 macros take 108 mW together. Signals use M2 to M7, and nothing lies above M7. The set-up script writes a variant of
 the kit's technology LEF, RC settings and layer map without M8, M9 and their vias.
+
+Sign-off
+--------
+
+The block is signed off at release 1.0, commit 7f339b1. The release run of the sign-off command on
+that commit's final layout, rebuilt from a clean checkout, passed every check with nothing open,
+and the project's own checks passed on the same layout. The run and its figures are in the run
+records (``runs/signoff_head.rst``).

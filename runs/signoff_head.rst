@@ -82,3 +82,49 @@ Own checks                         all pass      7 of 8          8 of 8
 Hold at FF is the thinnest figure, 1.9 ps against the flow's 8.1 ps. Sign-off's extraction and
 timer read the fast corner differently from the router's, as in the earlier runs, and the margin
 was not widened further.
+
+Release run of 7f339b1
+----------------------
+
+This commit adds the hand-off views and their checks (``views.rst``), the settled mutant survivors
+and the saturation cases of the bench (``mutants_survivors.rst``) and ``runs/signoff.csv`` from the
+run of 7f48ebf. Its layout is the same as that of 7f48ebf, since neither change touches the flow
+before the views. ``make signoff SIGNOFF_FLAGS=--release`` and then ``make views`` ran from a clean
+clone with a fresh build folder and took 101 minutes together. The command's lines::
+
+  PASS  lock         2 of 2 items passed
+  PASS  rebuilt      3 of 3 items passed       views/icic.lef, icic_SS.lib, icic_FF.lib
+  PASS  size, structure, design, bench, equiv, crossings, coverage, lvs, placement, rtl, grid
+  PASS  power        4 of 4 items passed       power_mw=285.8
+  PASS  electrical, parasitics
+  PASS  slack        36 of 36 items passed     setup_slack_ns=0.029138  hold_slack_ns=0.001895
+  PASS  corners, gatesim, constrained, clocks, exceptions, sdc, macros
+  PASS  ir           2 of 2 items passed       VDD 2.31%, VSS 2.37%
+  PASS  routing      6 of 6 items passed
+  PASS  mutants      2 of 2 items passed       28 of 30, 18 of 20
+  PASS  drc          3 of 3 items passed       0 violations
+  PASS  goals        5 of 5 items passed       die_area_um2=152151.6
+  PASS  record       20 of 20 items passed
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   faults       no [[fault]] is listed for this run
+  SIGNOFF PASS icic: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check compared the figures with those of 7f48ebf and found all 20 within 2%, and the
+rebuilt check found the committed views equal to the ones just built. Every one of the project's
+own checks passed again with the figures of 7f48ebf, and so did the three checks of the views:
+
+======================  ======================================================  ========
+Check                   Result                                                  Verdict
+======================  ======================================================  ========
+Flat constraints        ``func`` and ``shift`` hold no ``source`` and no         pass
+                        variable
+LEF against final DEF   outline, 256 pins, layers and shapes, 22 M7 straps      pass
+                        per supply, nothing above M7
+Liberty against block   20 interface slacks 0.05 to 2.79 ps below sign-off's    pass
+======================  ======================================================  ========
+
+``make views`` then listed every view in the build folder (GDS, LEF, both Liberty files and SPEF,
+both netlists, both flat SDC files). CI's script passed on the same commit from a clean clone with
+an empty HOME, 10 steps in 18.8 minutes.
