@@ -20,6 +20,6 @@ echo "building $top in $dir"
 poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module "$top" $params \
   -Mdir "$dir/obj" $files > "$dir/build.log" 2>&1 || { tail -40 "$dir/build.log"; exit 1; }
 echo "running $top"
-"$dir/obj/V$top" $plusargs | tee "$dir/run.log"
+"$dir/obj/V$top" $plusargs +verilator+quiet | tee "$dir/run.log"
 ! grep -q "BENCH FAIL" "$dir/run.log"
 grep -q "BENCH PASS" "$dir/run.log"
