@@ -16,6 +16,6 @@ for phase in 131 400 650; do
     rtl/icic_regfile.sv \
     rtl/icic_core_link.sv \
     tests/units/regfile/tb_regfile.sv \
-    +verilator+quiet +core_phase=$phase "$@"
+    +core_phase=$phase "$@"
 done
 echo "register file testbench passed at every phase"

@@ -11,7 +11,6 @@ MAKEFLAGS=-j2 tools/sim_unit.sh icic_tb "$build" \
   $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
   tb/models/*.sv tb/icic_tb.sv \
   +test=registers +period_ns=0.714
-bench="$build/obj/Vicic_tb"
 
 # copy a case into a scratch root, flipping one bit of one line of one file
 broken_case() {
@@ -33,7 +32,7 @@ expect_verdict() {
   folder=$1
   pattern=$2
   shift 2
-  (cd "$folder" && "$bench" "$@" +period_ns=0.714) > "$build/verdict.log" 2>&1 || true
+  (cd "$folder" && "$root/tools/sim_run.sh" icic_tb "$build" "$@" +period_ns=0.714) > "$build/verdict.log" 2>&1 || true
   verdict=$(grep -E "BENCH (PASS|FAIL)" "$build/verdict.log" | tail -1)
   echo "  $*: $verdict"
   echo "$verdict" | grep -q -E "$pattern" || { echo "testbench self-test FAIL: expected $pattern"; exit 1; }
