@@ -17,7 +17,7 @@ include scripts/checks.mk tools/checks.mk tools/equiv/equiv.mk tests/tests.mk sc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: kit synth floorplan place timing early check-floorplan check-floorplan-broken picture clean
-.PHONY: cts route gds route-picture power-sources
+.PHONY: cts route gds stream-broken route-picture power-sources
 
 # Seven-layer kit variant
 kit: $(KIT)/asap7_tech_m7.lef
@@ -101,7 +101,18 @@ $(BUILD)/final/icic.def: $(BUILD)/eco/icic.def flow/finish.tcl flow/settings.tcl
 
 $(BUILD)/final/icic.gds: $(BUILD)/final/icic.def flow/stream.py
 	$(call logged,$(KLAYOUT) -zz -rd def_=$< -rd kit=$(KIT) -rd out=$@ -r flow/stream.py,$(BUILD)/final/stream.log)
-	tail -3 $(BUILD)/final/stream.log
+	grep "^stream: " $(BUILD)/final/stream.log
+
+# The stream must fail on a DEF that lost the definition of a via that its nets place
+stream-broken: $(BUILD)/final/icic.def flow/stream.py scripts/drop_via.py
+	python3 scripts/drop_via.py $< $(BUILD)/final/broken_via.def
+	if $(KLAYOUT) -zz -rd def_=$(BUILD)/final/broken_via.def -rd kit=$(KIT) -rd out=$(BUILD)/final/broken_via.gds \
+	    -r flow/stream.py > $(BUILD)/final/broken_via.log 2>&1; then \
+	  echo "FAIL: the stream passed a DEF without a via definition"; exit 1; fi
+	grep "^stream: FAIL" $(BUILD)/final/broken_via.log
+	grep -q "^stream: FAIL: .* vias placed in other numbers than in the DEF" $(BUILD)/final/broken_via.log
+	rm -f $(BUILD)/final/broken_via.def $(BUILD)/final/broken_via.gds
+	echo "PASS: the stream fails on a DEF without a via definition"
 
 # Supply feed points of the IR drop check, from the final layout's M7 straps
 power-sources: $(BUILD)/final/icic.def scripts/power_sources.py
