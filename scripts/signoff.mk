@@ -4,7 +4,7 @@ SIGNOFF_DIR  ?= $(BUILD)/signoff/full
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-command signoff-checks flow-gate
+.PHONY: signoff signoff-command signoff-lvs signoff-checks flow-gate
 
 # Run the command and the project's checks, both even when the other fails, and fail if either failed
 signoff:
@@ -16,6 +16,10 @@ signoff:
 # Run every check of the sign-off command on the final layout; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff-command: $(BUILD)/final/icic.gds
 	signoff run signoff/icic.toml -D build=$(BUILD) --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Run the sign-off LVS alone on the final GDS, in a folder of its own
+signoff-lvs: $(BUILD)/final/icic.gds
+	signoff run signoff/icic.toml -D build=$(BUILD) --only lvs --out $(BUILD)/signoff/lvs -j $(SIGNOFF_JOBS)
 
 # Run the checks that sign-off does not make, every one even when an earlier one fails
 FINAL_CHECKS = check-slvt check-floorplan check-clock-tree check-gds-layers scan-chains scan-shift \
