@@ -4,6 +4,8 @@ Sign-off of the routed layout
 The final layout (``make gds``, run ``pnr_final`` in the table of runs) was checked by ``signoff run``
 in four runs on the final DEF and GDS: the layout checks, timing, the decks, and power with IR drop.
 
+The build folder of these runs is not on record.
+
 .. table::
 
    ================================  ==============  =======================================

@@ -25,3 +25,5 @@ signoff_c7693d5,130044e,gds,85250,14203,-0.1,-0.1,3.8,0,0,signoff_whole.rst
 signoff_c7f7357,130044e,gds,85250,14207,8.6,0.0,3.8,0,0,signoff_whole.rst
 signoff_7f48ebf,130044e,gds,85250,14195,29.1,0.0,1.9,0,0,signoff_head.rst
 release_7f339b1,130044e,gds,85250,14195,29.1,0.0,1.9,0,0,signoff_head.rst
+clean_0ca3c20,130044e,gds,85250,14195,29.1,0.0,1.9,0,,signoff_head.rst
+release_60ddb7f,130044e,gds,85250,14195,29.1,0.0,1.9,0,0,signoff_head.rst

@@ -7,6 +7,10 @@ the stream fix of 63531db, so its layout-versus-database comparison failed on ev
 instance. The DRC and LVS checks were therefore run again on a second build of the same flow, streamed with
 the fix, and those are the figures that the README gives.
 
+The build folder of this run is not on record. It was streamed by the same script as the later
+runs, so it may have lost its signal vias in the same way (``signoff_head.rst``, clean-checkout run
+of 0ca3c20).
+
 .. code-block:: text
 
    PASS  lock, size, design, structure, placement, bench, crossings, equiv, coverage, grid

@@ -3,7 +3,9 @@ Whole sign-off runs of the closure
 
 Each run below is ``make signoff`` from a clean clone of the named commit, with a fresh build
 folder. It rebuilds the block from the RTL to the GDS, runs the sign-off command on the final
-layout and then every one of the project's own checks on it.
+layout and then every one of the project's own checks on it. Each section names the command line
+and the build folder, because the stream of 1.0 depended on the folder being given as an absolute
+path (clean-checkout run of 0ca3c20, below).
 
 Run of 7f48ebf
 --------------
@@ -17,7 +19,9 @@ floorplan DEF came out identical to that of c7f7357. The gates on ``scan_out`` c
 and the routed slack before the ECO rose from -22.7 ps to +18.8 ps, so the ECO had 510 nets to route
 again instead of 3,759.
 
-The command ran with ``--record``. The first start in the clone stopped at once, because the clone
+The command line was ``make signoff BUILD=/var/cache/icic/rel3 SIGNOFF_FLAGS=--record``, with the
+absolute build folder outside the clone. The command ran with ``--record``. The first start in the
+clone stopped at once, because the clone
 had no locked limits beside it and the lock check gave N/A. The command was started again in the
 same build folder once the locked files were beside the clone, and the flow's results were taken
 as built. The command's lines::
@@ -90,7 +94,10 @@ This commit adds the hand-off views and their checks (``views.rst``), the settle
 and the saturation cases of the bench (``mutants_survivors.rst``) and ``runs/signoff.csv`` from the
 run of 7f48ebf. Its layout is the same as that of 7f48ebf, since neither change touches the flow
 before the views. ``make signoff SIGNOFF_FLAGS=--release`` and then ``make views`` ran from a clean
-clone with a fresh build folder and took 101 minutes together. The command's lines::
+clone with a fresh build folder and took 101 minutes together. The build folder was given as an
+absolute path outside the clone, ``BUILD=/var/cache/icic/rel4`` on both command lines, so this run
+did not repeat the README's command with the default ``build/``, which fails on this commit (next
+section). The commit is not tagged in the repository. The command's lines::
 
   PASS  lock         2 of 2 items passed
   PASS  rebuilt      3 of 3 items passed       views/icic.lef, icic_SS.lib, icic_FF.lib
@@ -128,3 +135,85 @@ Liberty against block   20 interface slacks 0.05 to 2.79 ps below sign-off's    
 ``make views`` then listed every view in the build folder (GDS, LEF, both Liberty files and SPEF,
 both netlists, both flat SDC files). CI's script passed on the same commit from a clean clone with
 an empty HOME, 10 steps in 18.8 minutes.
+
+Clean-checkout run of 0ca3c20
+-----------------------------
+
+The README's own command was run as a new user would: a clean clone of 0ca3c20 with the locked
+files beside it, ``build/`` a plain folder inside the clone (the Makefile's default ``BUILD=build``),
+and ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release``. It took 65 minutes and failed::
+
+  SIGNOFF FAIL icic (not signed off): 28 passed; failed: drc, lvs
+  FAIL  lvs    gds/wires: 2615348 wires, vias or pins of the database are missing from the GDS
+               opens: 114274 of 114638 nets open: ahb_haddr[10] (input1/A on M1 ... does not reach port)
+  FAIL  drc    gds/wires as above, and markers that stock blocks do not have:
+               M2.A.1 43,582, M3.A.1 14,894, M3.W.1 6,899 and others
+
+Every other check passed, and the record check found all 20 figures within 2% of
+``runs/signoff.csv`` (setup +29.1 ps, hold +1.9 ps, 285.8 mW, 2.31% and 2.37%). Every own check
+passed too, the three view checks included. The GDS layer check passed on this GDS as well, since
+it looks only for shapes above M7. ``build/views/icic.gds``, the hand-off GDS, is a copy of the
+broken stream.
+
+The cause is the stream. ``flow/stream.py`` gave the kit variant's technology LEF as a path under
+``kit``, which is ``build/kit``, a relative path, and KLayout's LEF/DEF reader looks for relative LEF
+paths beside the DEF. It therefore never read the technology LEF and knew none of its vias. The
+stream log held 1,249,758 warnings ``Invalid via name`` (VIA12 to VIA67) and 8 ``Cannot determine
+routing layers for via``, and the stream still exited 0 and wrote 273 cells. The Makefile showed
+only the log's last three lines. The runs of c7693d5, c7f7357, 7f48ebf and 7f339b1 all passed drc
+and lvs because each was started with an absolute ``BUILD`` under ``/var/cache/icic``.
+
+The failure was repeated on the layout of 7f339b1 by streaming its final DEF with the script of
+0ca3c20 and ``kit=build/kit``, then ``signoff run signoff/icic.toml --only lvs`` on that GDS, which
+gave the same ``gds/wires`` count, 2,615,348, and the same 114,274 of 114,638 open nets.
+
+The stream now makes every path absolute before the reader sees it, and fails on any reader warning
+but the one that it lists (the DEF's 1000 units per um against the kit's 4000, which the reader
+scales exactly), and unless the layout places each via of the DEF's nets as often as the DEF does.
+Both broken inputs fail:
+
+===========================================  ======================================================
+Input                                        Stream
+===========================================  ======================================================
+Final DEF of 7f339b1, absolute paths         pass: 1 listed warning, 1,389,102 via placements in
+                                             the DEF and in the layout, 279 cells; the GDS equals
+                                             the release run's byte for byte
+The same DEF with the old relative kit path  FAIL: 1,249,766 unlisted warnings, and 6 vias short,
+(the script with ``kit`` left relative)      such as VIA23, 499,801 in the DEF and 0 in the layout
+The same DEF without the definition of       FAIL: 65,139 unlisted warnings, and VIA45_1_2_58_58
+VIA45_1_2_58_58 (``make stream-broken``)     placed 65,139 times in the DEF and 0 in the layout
+===========================================  ======================================================
+
+CI now streams the layout that it routes, in ``build/`` inside the checkout as the README's command
+gives it, runs ``make stream-broken``, and runs ``signoff run signoff/icic.toml --only lvs`` on the
+GDS in a folder of its own (``make signoff-lvs``).
+
+Release run of 60ddb7f (release 1.0.1)
+--------------------------------------
+
+This commit repairs the stream and adds the stream and LVS steps to CI. Nothing before the stream
+changed, so the layout is that of 7f339b1. The run repeated the README's command exactly: a clean
+clone of 60ddb7f with the locked files beside it, ``build/`` created by the run as a plain folder
+inside the clone, no ``BUILD`` given, and ``make signoff SIGNOFF_FLAGS=--release`` (the Makefile's
+default of 4 sign-off jobs), then ``make views``. The two took 1 h 39 min together, on a machine
+shared with other runs. The command's lines::
+
+  PASS  lock, rebuilt (3 of 3), size, design, structure, bench, equiv, crossings, coverage
+  PASS  lvs          7 of 7 items passed
+  PASS  placement, grid, rtl, electrical, parasitics, corners, gatesim, macros
+  PASS  slack        36 of 36 items passed     setup_slack_ns=0.029138  hold_slack_ns=0.001895
+  PASS  power        4 of 4 items passed       power_mw=285.84
+  PASS  ir           2 of 2 items passed       VDD 2.31%, VSS 2.37% (14.9 mV)
+  PASS  constrained, clocks, exceptions, sdc, routing
+  PASS  mutants      2 of 2 items passed       28 of 30, 18 of 20
+  PASS  drc          3 of 3 items passed       gds/wires: 0 missing, gds/cells: 0 differ
+  PASS  goals, record (20 of 20)
+  N/A   frozen, antenna, levels, faults
+  SIGNOFF PASS icic: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The stream's own lines show the DEF's 1,389,102 via placements all in the layout, with one listed
+reader warning. The final GDS and the hand-off GDS in ``build/views/`` are equal byte for byte to
+those of the release run of 7f339b1. Every one of the project's own checks passed with the figures
+of 7f48ebf, and so did the three checks of the views. ``make views`` built every view.
+``runs/signoff.csv`` was not written again, since the record check found every figure within 2%.
+

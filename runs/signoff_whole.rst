@@ -3,6 +3,10 @@ Whole sign-off runs with the reworked grid
 
 Two whole runs of ``make signoff`` were made from clean checkouts of the repository, each with a
 fresh build folder and ``SIGNOFF_FLAGS=--record``. The RTL is the frozen RTL of 130044e in both.
+Both were started with an absolute build folder outside the clone, ``make signoff
+BUILD=/var/cache/icic/rel`` for c7693d5 and ``BUILD=/var/cache/icic/rel2`` for c7f7357, so the GDS
+stream read the technology LEF and kept its vias. The README's own command, with the default
+relative ``build/``, was not run on these commits.
 
 First run, c7693d5
 ------------------
