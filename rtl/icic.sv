@@ -588,33 +588,33 @@ module icic #(
   assign rs_wdata = weight_rs_wdata | equalizer_rs_wdata;
 
   // work buffer A
-  icic_mem_256x128 u_wka_bank0 (.clk(ck_core), .ce(wa_ce[0]), .we(wa_we[0]), .addr(wa_addr[0]), .wdata(wa_wdata[0]), .rdata(wa_rdata[0]));
-  icic_mem_256x128 u_wka_bank1 (.clk(ck_core), .ce(wa_ce[1]), .we(wa_we[1]), .addr(wa_addr[1]), .wdata(wa_wdata[1]), .rdata(wa_rdata[1]));
-  icic_mem_256x128 u_wka_bank2 (.clk(ck_core), .ce(wa_ce[2]), .we(wa_we[2]), .addr(wa_addr[2]), .wdata(wa_wdata[2]), .rdata(wa_rdata[2]));
-  icic_mem_256x128 u_wka_bank3 (.clk(ck_core), .ce(wa_ce[3]), .we(wa_we[3]), .addr(wa_addr[3]), .wdata(wa_wdata[3]), .rdata(wa_rdata[3]));
-  icic_mem_256x128 u_wka_bank4 (.clk(ck_core), .ce(wa_ce[4]), .we(wa_we[4]), .addr(wa_addr[4]), .wdata(wa_wdata[4]), .rdata(wa_rdata[4]));
-  icic_mem_256x128 u_wka_bank5 (.clk(ck_core), .ce(wa_ce[5]), .we(wa_we[5]), .addr(wa_addr[5]), .wdata(wa_wdata[5]), .rdata(wa_rdata[5]));
-  icic_mem_256x128 u_wka_bank6 (.clk(ck_core), .ce(wa_ce[6]), .we(wa_we[6]), .addr(wa_addr[6]), .wdata(wa_wdata[6]), .rdata(wa_rdata[6]));
-  icic_mem_256x128 u_wka_bank7 (.clk(ck_core), .ce(wa_ce[7]), .we(wa_we[7]), .addr(wa_addr[7]), .wdata(wa_wdata[7]), .rdata(wa_rdata[7]));
+  icic_mem_256x128 u_wka_bank0 (.clk(ck_core), .test_enable(scan_en), .ce(wa_ce[0]), .we(wa_we[0]), .addr(wa_addr[0]), .wdata(wa_wdata[0]), .rdata(wa_rdata[0]));
+  icic_mem_256x128 u_wka_bank1 (.clk(ck_core), .test_enable(scan_en), .ce(wa_ce[1]), .we(wa_we[1]), .addr(wa_addr[1]), .wdata(wa_wdata[1]), .rdata(wa_rdata[1]));
+  icic_mem_256x128 u_wka_bank2 (.clk(ck_core), .test_enable(scan_en), .ce(wa_ce[2]), .we(wa_we[2]), .addr(wa_addr[2]), .wdata(wa_wdata[2]), .rdata(wa_rdata[2]));
+  icic_mem_256x128 u_wka_bank3 (.clk(ck_core), .test_enable(scan_en), .ce(wa_ce[3]), .we(wa_we[3]), .addr(wa_addr[3]), .wdata(wa_wdata[3]), .rdata(wa_rdata[3]));
+  icic_mem_256x128 u_wka_bank4 (.clk(ck_core), .test_enable(scan_en), .ce(wa_ce[4]), .we(wa_we[4]), .addr(wa_addr[4]), .wdata(wa_wdata[4]), .rdata(wa_rdata[4]));
+  icic_mem_256x128 u_wka_bank5 (.clk(ck_core), .test_enable(scan_en), .ce(wa_ce[5]), .we(wa_we[5]), .addr(wa_addr[5]), .wdata(wa_wdata[5]), .rdata(wa_rdata[5]));
+  icic_mem_256x128 u_wka_bank6 (.clk(ck_core), .test_enable(scan_en), .ce(wa_ce[6]), .we(wa_we[6]), .addr(wa_addr[6]), .wdata(wa_wdata[6]), .rdata(wa_rdata[6]));
+  icic_mem_256x128 u_wka_bank7 (.clk(ck_core), .test_enable(scan_en), .ce(wa_ce[7]), .we(wa_we[7]), .addr(wa_addr[7]), .wdata(wa_wdata[7]), .rdata(wa_rdata[7]));
 
   // work buffer B
-  icic_mem_256x128 u_wkb_bank0 (.clk(ck_core), .ce(wb_ce[0]), .we(wb_we[0]), .addr(wb_addr[0]), .wdata(wb_wdata[0]), .rdata(wb_rdata[0]));
-  icic_mem_256x128 u_wkb_bank1 (.clk(ck_core), .ce(wb_ce[1]), .we(wb_we[1]), .addr(wb_addr[1]), .wdata(wb_wdata[1]), .rdata(wb_rdata[1]));
-  icic_mem_256x128 u_wkb_bank2 (.clk(ck_core), .ce(wb_ce[2]), .we(wb_we[2]), .addr(wb_addr[2]), .wdata(wb_wdata[2]), .rdata(wb_rdata[2]));
-  icic_mem_256x128 u_wkb_bank3 (.clk(ck_core), .ce(wb_ce[3]), .we(wb_we[3]), .addr(wb_addr[3]), .wdata(wb_wdata[3]), .rdata(wb_rdata[3]));
-  icic_mem_256x128 u_wkb_bank4 (.clk(ck_core), .ce(wb_ce[4]), .we(wb_we[4]), .addr(wb_addr[4]), .wdata(wb_wdata[4]), .rdata(wb_rdata[4]));
-  icic_mem_256x128 u_wkb_bank5 (.clk(ck_core), .ce(wb_ce[5]), .we(wb_we[5]), .addr(wb_addr[5]), .wdata(wb_wdata[5]), .rdata(wb_rdata[5]));
-  icic_mem_256x128 u_wkb_bank6 (.clk(ck_core), .ce(wb_ce[6]), .we(wb_we[6]), .addr(wb_addr[6]), .wdata(wb_wdata[6]), .rdata(wb_rdata[6]));
-  icic_mem_256x128 u_wkb_bank7 (.clk(ck_core), .ce(wb_ce[7]), .we(wb_we[7]), .addr(wb_addr[7]), .wdata(wb_wdata[7]), .rdata(wb_rdata[7]));
+  icic_mem_256x128 u_wkb_bank0 (.clk(ck_core), .test_enable(scan_en), .ce(wb_ce[0]), .we(wb_we[0]), .addr(wb_addr[0]), .wdata(wb_wdata[0]), .rdata(wb_rdata[0]));
+  icic_mem_256x128 u_wkb_bank1 (.clk(ck_core), .test_enable(scan_en), .ce(wb_ce[1]), .we(wb_we[1]), .addr(wb_addr[1]), .wdata(wb_wdata[1]), .rdata(wb_rdata[1]));
+  icic_mem_256x128 u_wkb_bank2 (.clk(ck_core), .test_enable(scan_en), .ce(wb_ce[2]), .we(wb_we[2]), .addr(wb_addr[2]), .wdata(wb_wdata[2]), .rdata(wb_rdata[2]));
+  icic_mem_256x128 u_wkb_bank3 (.clk(ck_core), .test_enable(scan_en), .ce(wb_ce[3]), .we(wb_we[3]), .addr(wb_addr[3]), .wdata(wb_wdata[3]), .rdata(wb_rdata[3]));
+  icic_mem_256x128 u_wkb_bank4 (.clk(ck_core), .test_enable(scan_en), .ce(wb_ce[4]), .we(wb_we[4]), .addr(wb_addr[4]), .wdata(wb_wdata[4]), .rdata(wb_rdata[4]));
+  icic_mem_256x128 u_wkb_bank5 (.clk(ck_core), .test_enable(scan_en), .ce(wb_ce[5]), .we(wb_we[5]), .addr(wb_addr[5]), .wdata(wb_wdata[5]), .rdata(wb_rdata[5]));
+  icic_mem_256x128 u_wkb_bank6 (.clk(ck_core), .test_enable(scan_en), .ce(wb_ce[6]), .we(wb_we[6]), .addr(wb_addr[6]), .wdata(wb_wdata[6]), .rdata(wb_rdata[6]));
+  icic_mem_256x128 u_wkb_bank7 (.clk(ck_core), .test_enable(scan_en), .ce(wb_ce[7]), .we(wb_we[7]), .addr(wb_addr[7]), .wdata(wb_wdata[7]), .rdata(wb_rdata[7]));
 
   // coefficients, one macro per symbol parity
-  icic_mem_256x128 u_coef0 (.clk(ck_core), .ce(cf_ce[0]), .we(cf_we[0]), .addr(cf_addr[0]), .wdata(cf_wdata[0]), .rdata(cf_rdata[0]));
-  icic_mem_256x128 u_coef1 (.clk(ck_core), .ce(cf_ce[1]), .we(cf_we[1]), .addr(cf_addr[1]), .wdata(cf_wdata[1]), .rdata(cf_rdata[1]));
+  icic_mem_256x128 u_coef0 (.clk(ck_core), .test_enable(scan_en), .ce(cf_ce[0]), .we(cf_we[0]), .addr(cf_addr[0]), .wdata(cf_wdata[0]), .rdata(cf_rdata[0]));
+  icic_mem_256x128 u_coef1 (.clk(ck_core), .test_enable(scan_en), .ce(cf_ce[1]), .we(cf_we[1]), .addr(cf_addr[1]), .wdata(cf_wdata[1]), .rdata(cf_rdata[1]));
 
   // mean response, carrier k in macro k mod 4
-  icic_mem_2048x39 u_resp0 (.clk(ck_core), .ce(rs_ce[0]), .we(rs_we[0]), .addr(rs_addr[0]), .wdata(rs_wdata[0]), .rdata(rs_rdata[0]));
-  icic_mem_2048x39 u_resp1 (.clk(ck_core), .ce(rs_ce[1]), .we(rs_we[1]), .addr(rs_addr[1]), .wdata(rs_wdata[1]), .rdata(rs_rdata[1]));
-  icic_mem_2048x39 u_resp2 (.clk(ck_core), .ce(rs_ce[2]), .we(rs_we[2]), .addr(rs_addr[2]), .wdata(rs_wdata[2]), .rdata(rs_rdata[2]));
-  icic_mem_2048x39 u_resp3 (.clk(ck_core), .ce(rs_ce[3]), .we(rs_we[3]), .addr(rs_addr[3]), .wdata(rs_wdata[3]), .rdata(rs_rdata[3]));
+  icic_mem_2048x39 u_resp0 (.clk(ck_core), .test_enable(scan_en), .ce(rs_ce[0]), .we(rs_we[0]), .addr(rs_addr[0]), .wdata(rs_wdata[0]), .rdata(rs_rdata[0]));
+  icic_mem_2048x39 u_resp1 (.clk(ck_core), .test_enable(scan_en), .ce(rs_ce[1]), .we(rs_we[1]), .addr(rs_addr[1]), .wdata(rs_wdata[1]), .rdata(rs_rdata[1]));
+  icic_mem_2048x39 u_resp2 (.clk(ck_core), .test_enable(scan_en), .ce(rs_ce[2]), .we(rs_we[2]), .addr(rs_addr[2]), .wdata(rs_wdata[2]), .rdata(rs_rdata[2]));
+  icic_mem_2048x39 u_resp3 (.clk(ck_core), .test_enable(scan_en), .ce(rs_ce[3]), .we(rs_we[3]), .addr(rs_addr[3]), .wdata(rs_wdata[3]), .rdata(rs_rdata[3]));
 
 endmodule

@@ -441,30 +441,33 @@ module icic_path_in (
   end
 
   icic_mem_256x64 u_path0 (
-    .clk   (clk),
-    .ce    (mem_ce[0]),
-    .we    (mem_we[0]),
-    .addr  (mem_addr[0]),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (mem_ce[0]),
+    .we          (mem_we[0]),
+    .addr        (mem_addr[0]),
+    .wdata       (mem_wdata),
+    .rdata       (mem_rdata[0])
   );
 
   icic_mem_256x64 u_path1 (
-    .clk   (clk),
-    .ce    (mem_ce[1]),
-    .we    (mem_we[1]),
-    .addr  (mem_addr[1]),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (mem_ce[1]),
+    .we          (mem_we[1]),
+    .addr        (mem_addr[1]),
+    .wdata       (mem_wdata),
+    .rdata       (mem_rdata[1])
   );
 
   icic_mem_256x64 u_path2 (
-    .clk   (clk),
-    .ce    (mem_ce[2]),
-    .we    (mem_we[2]),
-    .addr  (mem_addr[2]),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata[2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (mem_ce[2]),
+    .we          (mem_we[2]),
+    .addr        (mem_addr[2]),
+    .wdata       (mem_wdata),
+    .rdata       (mem_rdata[2])
   );
 
   // return the three entries of one index

@@ -309,111 +309,123 @@ module icic_sample_in (
   end
 
   icic_mem_2048x39 u_smp_slot0_mem0 (
-    .clk   (clk),
-    .ce    (mem_ce[0][0]),
-    .we    (mem_we[0][0]),
-    .addr  (mem_addr[0][0]),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata[0][0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (mem_ce[0][0]),
+    .we          (mem_we[0][0]),
+    .addr        (mem_addr[0][0]),
+    .wdata       (mem_wdata),
+    .rdata       (mem_rdata[0][0])
   );
 
   icic_mem_2048x39 u_smp_slot0_mem1 (
-    .clk   (clk),
-    .ce    (mem_ce[0][1]),
-    .we    (mem_we[0][1]),
-    .addr  (mem_addr[0][1]),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata[0][1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (mem_ce[0][1]),
+    .we          (mem_we[0][1]),
+    .addr        (mem_addr[0][1]),
+    .wdata       (mem_wdata),
+    .rdata       (mem_rdata[0][1])
   );
 
   icic_mem_2048x39 u_smp_slot0_mem2 (
-    .clk   (clk),
-    .ce    (mem_ce[0][2]),
-    .we    (mem_we[0][2]),
-    .addr  (mem_addr[0][2]),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata[0][2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (mem_ce[0][2]),
+    .we          (mem_we[0][2]),
+    .addr        (mem_addr[0][2]),
+    .wdata       (mem_wdata),
+    .rdata       (mem_rdata[0][2])
   );
 
   icic_mem_2048x39 u_smp_slot0_mem3 (
-    .clk   (clk),
-    .ce    (mem_ce[0][3]),
-    .we    (mem_we[0][3]),
-    .addr  (mem_addr[0][3]),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata[0][3])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (mem_ce[0][3]),
+    .we          (mem_we[0][3]),
+    .addr        (mem_addr[0][3]),
+    .wdata       (mem_wdata),
+    .rdata       (mem_rdata[0][3])
   );
 
   icic_mem_2048x39 u_smp_slot1_mem0 (
-    .clk   (clk),
-    .ce    (mem_ce[1][0]),
-    .we    (mem_we[1][0]),
-    .addr  (mem_addr[1][0]),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata[1][0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (mem_ce[1][0]),
+    .we          (mem_we[1][0]),
+    .addr        (mem_addr[1][0]),
+    .wdata       (mem_wdata),
+    .rdata       (mem_rdata[1][0])
   );
 
   icic_mem_2048x39 u_smp_slot1_mem1 (
-    .clk   (clk),
-    .ce    (mem_ce[1][1]),
-    .we    (mem_we[1][1]),
-    .addr  (mem_addr[1][1]),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata[1][1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (mem_ce[1][1]),
+    .we          (mem_we[1][1]),
+    .addr        (mem_addr[1][1]),
+    .wdata       (mem_wdata),
+    .rdata       (mem_rdata[1][1])
   );
 
   icic_mem_2048x39 u_smp_slot1_mem2 (
-    .clk   (clk),
-    .ce    (mem_ce[1][2]),
-    .we    (mem_we[1][2]),
-    .addr  (mem_addr[1][2]),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata[1][2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (mem_ce[1][2]),
+    .we          (mem_we[1][2]),
+    .addr        (mem_addr[1][2]),
+    .wdata       (mem_wdata),
+    .rdata       (mem_rdata[1][2])
   );
 
   icic_mem_2048x39 u_smp_slot1_mem3 (
-    .clk   (clk),
-    .ce    (mem_ce[1][3]),
-    .we    (mem_we[1][3]),
-    .addr  (mem_addr[1][3]),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata[1][3])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (mem_ce[1][3]),
+    .we          (mem_we[1][3]),
+    .addr        (mem_addr[1][3]),
+    .wdata       (mem_wdata),
+    .rdata       (mem_rdata[1][3])
   );
 
   icic_mem_2048x39 u_smp_slot2_mem0 (
-    .clk   (clk),
-    .ce    (mem_ce[2][0]),
-    .we    (mem_we[2][0]),
-    .addr  (mem_addr[2][0]),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata[2][0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (mem_ce[2][0]),
+    .we          (mem_we[2][0]),
+    .addr        (mem_addr[2][0]),
+    .wdata       (mem_wdata),
+    .rdata       (mem_rdata[2][0])
   );
 
   icic_mem_2048x39 u_smp_slot2_mem1 (
-    .clk   (clk),
-    .ce    (mem_ce[2][1]),
-    .we    (mem_we[2][1]),
-    .addr  (mem_addr[2][1]),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata[2][1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (mem_ce[2][1]),
+    .we          (mem_we[2][1]),
+    .addr        (mem_addr[2][1]),
+    .wdata       (mem_wdata),
+    .rdata       (mem_rdata[2][1])
   );
 
   icic_mem_2048x39 u_smp_slot2_mem2 (
-    .clk   (clk),
-    .ce    (mem_ce[2][2]),
-    .we    (mem_we[2][2]),
-    .addr  (mem_addr[2][2]),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata[2][2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (mem_ce[2][2]),
+    .we          (mem_we[2][2]),
+    .addr        (mem_addr[2][2]),
+    .wdata       (mem_wdata),
+    .rdata       (mem_rdata[2][2])
   );
 
   icic_mem_2048x39 u_smp_slot2_mem3 (
-    .clk   (clk),
-    .ce    (mem_ce[2][3]),
-    .we    (mem_we[2][3]),
-    .addr  (mem_addr[2][3]),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata[2][3])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (mem_ce[2][3]),
+    .we          (mem_we[2][3]),
+    .addr        (mem_addr[2][3]),
+    .wdata       (mem_wdata),
+    .rdata       (mem_rdata[2][3])
   );
 
   // select the slot that was read
