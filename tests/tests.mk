@@ -25,7 +25,7 @@ test-cases:
 	@echo "PASS: the committed cases equal the generator's output"
 
 # Run every unit bench on the shared vectors
-UNITS := fitter impulse copy fft weight equalizer regen
+UNITS := fitter impulse copy fft weight equalizer regen mem
 
 test-units: test-model
 	for unit in $(UNITS); do VECTORS=$(abspath $(TEST_DIR))/vectors tests/units/$$unit/run $(TEST_DIR) || exit 1; done
