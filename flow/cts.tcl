@@ -57,85 +57,62 @@ proc add_buffer {name master x y input} {
   return $net
 }
 
-# Sort the sinks of the core clock: macros, clock gates and plain flops
-set macro_pins {}
+# Sort the sinks of the core clock: the macros' clock gates, the units' clock gates and plain flops
+set macro_gates {}
 set other_pins {}
 foreach iterm [$core_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lassign [$iterm getAvgXY] found x y
-    lappend macro_pins [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
-  } else {
+  set inst [$iterm getInst]
+  set gated "NULL"
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+  }
+  set macro_pin {}
+  if {$gated ne "NULL"} {
+    foreach load [$gated getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set macro_pin $load
+      }
+    }
+  }
+  if {$macro_pin ne {}} {
+    lassign [$macro_pin getAvgXY] found x y
+    lappend macro_gates [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $inst $macro_pin]
+  } elseif {![string match ICG* [[$inst getMaster] getName]]} {
     lappend other_pins $iterm
   }
 }
-puts "ck_core: [llength $macro_pins] macro clock pins, [llength $other_pins] clock gates and flops"
-
-# Group the macro clock pins by channel: pins on one side of the band within a channel's width of each other
-set channel_reach [expr {max($north_channel, $path_channel, $south_channel) + 1.0}]
-set channels {}
-foreach side {south north} {
-  set pins {}
-  foreach pin $macro_pins {
-    if {($side eq "south") == ([lindex $pin 1] < $band_middle)} {
-      lappend pins $pin
-    }
-  }
-  set group {}
-  foreach pin [lsort -real -index 0 $pins] {
-    if {[llength $group] && [lindex $pin 0] - [lindex $group end 0] > $channel_reach} {
-      lappend channels [list $side $group]
-      set group {}
-    }
-    lappend group $pin
-  }
-  lappend channels [list $side $group]
+puts "ck_core: [llength $macro_gates] macro clock gates, [llength $other_pins] flops"
+if {[llength $macro_gates] != 37} {
+  error "expected a clock gate on each of the 37 macros, found [llength $macro_gates]"
 }
 
-# Place a buffer at the band end of each channel, which drives that channel's macros; the tree balances it as a sink.
-# The path macros stand one above the other up their channel, so each of them gets its own buffer there, because
-# one wire past all three gave the top one 250 ps of slew. These buffers step down a few rows and west of the
-# channel, since the rows there end short of an M5 strap, and a stack of clock buffers at their ends drew the
-# supplies 3 mV further down than anywhere in the band.
-set channel_buffers {}
-set channel_nets {}
-set index 0
-foreach channel $channels {
-  lassign $channel side pins
-  set x [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2}]
-  if {$side eq "south"} {
+# Place each macro's clock gate at the band end of its pin channel, beside the macro's clock pin; the tree
+# balances it as a sink. The path macros stand one above the other up their channel, so their gates step down a
+# row pair each and west of the channel, since the rows there end short of an M5 strap, and a stack of clock cells
+# at their ends drew the supplies 3 mV further down than anywhere in the band.
+set gate_pins {}
+set path_gates 0
+set path_bottom [tcl::mathfunc::min {*}[lmap gate $macro_gates {
+  set macro [[lindex $gate 3] getInst]
+  expr {[string match *path* [$macro getName]] ? [ord::dbu_to_microns [[$macro getBBox] yMin]] : 1e9}
+}]]
+foreach gate [lsort -real -index 0 $macro_gates] {
+  lassign $gate x y inst pin
+  set macro [$pin getInst]
+  set box [$macro getBBox]
+  if {$y < $band_middle} {
     set y [expr {$row_top + $halo_y}]
+  } elseif {[string match *path* [$macro getName]]} {
+    set x [expr {$x - $path_gate_offset}]
+    set y [expr {$path_bottom - $halo_y - 0.27 - 2 * 0.27 * $path_gates}]
+    incr path_gates
   } else {
-    set bottom [tcl::mathfunc::min {*}[lmap pin $pins { ord::dbu_to_microns [[[[lindex $pin 2] getInst] getBBox] yMin] }]]
-    set y [expr {$bottom - $halo_y - 0.27}]
+    set y [expr {[ord::dbu_to_microns [$box yMin]] - $halo_y - 0.27}]
   }
-  set heights [lmap pin $pins { lindex $pin 1 }]
-  if {[tcl::mathfunc::max {*}$heights] - [tcl::mathfunc::min {*}$heights] > $channel_reach} {
-    set loads [lmap pin $pins { list $pin }]
-  } else {
-    set loads [list $pins]
-  }
-  foreach load $loads {
-    if {[llength $loads] > 1} {
-      set x [expr {[lindex $load 0 0] - $path_buffer_offset}]
-      set y [expr {$y - 2 * 0.27}]
-    }
-    set net [odb::dbNet_create $block clock_channel_$index]
-    $net setSigType CLOCK
-    lappend channel_nets $net
-    place_inst -name clock_channel_buffer_$index -cell $channel_buffer -location [list $x $y] -status PLACED
-    set inst [$block findInst clock_channel_buffer_$index]
-    [$inst findITerm Y] connect $net
-    foreach pin $load {
-      set iterm [lindex $pin 2]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [$inst findITerm A] connect $core_net
-    lappend channel_buffers $inst
-    lappend other_pins [$inst findITerm A]
-    puts [format "channel buffer %2d: %s, %d macros, at %.1f %.1f" $index $side [llength $load] $x $y]
-    incr index
-  }
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  lappend gate_pins [$inst findITerm CLK]
+  puts [format "macro gate %s: %s at %.1f %.1f" [$inst getName] [$macro getName] $x $y]
 }
 
 # Cut the band into columns, each with a tap on the middle line
@@ -151,13 +128,14 @@ proc column_of {x} {
 
 # Copy each unit's clock gate into every column that holds its registers, at the centre of those registers,
 # so that the gated trees stay within a column
+set macro_gate_names [lmap gate $macro_gates { [lindex $gate 2] getName }]
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $core_net} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $core_net
+      && [lsearch -exact $macro_gate_names [$inst getName]] < 0} {
     lappend gates $inst
   }
 }
-set gate_pins {}
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set groups {}
@@ -214,7 +192,7 @@ set tap_nets {}
 for {set tap 0} {$tap < $tap_count} {incr tap} {
   lappend tap_nets [add_buffer clock_tap_$tap $tap_buffer [lindex $taps $tap] $band_middle [lindex $trunk_nets [expr {$tap / $taps_per_node + 1}]]]
 }
-foreach net [concat $trunk_nets $channel_nets] {
+foreach net $trunk_nets {
   set name [$net getName]
   assign_ndr -ndr clock_trunk -net $name
   keep_on_layers [get_nets $name] $trunk_layers
@@ -236,11 +214,11 @@ if {[llength [$core_net getITerms]] != 1} {
   error "ck_core still drives [llength [$core_net getITerms]] pins"
 }
 
-# Keep the trunk, the taps and the channel buffers as they stand
-foreach inst [concat $channel_buffers [lmap net [concat $trunk_nets $tap_nets] { [$net get1stITerm] getInst }]] {
+# Keep the trunk and the taps as they stand
+foreach inst [lmap net [concat $trunk_nets $tap_nets] { [$net get1stITerm] getInst }] {
   set_dont_touch [get_cells [$inst getName]]
 }
-foreach net [concat $trunk_nets $channel_nets] {
+foreach net $trunk_nets {
   set_dont_touch [get_nets [$net getName]]
 }
 detailed_placement
@@ -258,13 +236,31 @@ clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets { $net getName }] ck_
   -max_slew $clock_max_slew -max_skew $clock_max_skew
 report_cts
 
+# Require a clock buffer behind each macro's gate, since the gate alone cannot drive a macro clock pin within
+# the clock slew limit
+foreach gate $macro_gates {
+  set inst [lindex $gate 2]
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [[$iterm getInst] getName]
+    }
+  }
+  set driver [[lindex $gate 3] getNet]
+  set master [[[[$driver getFirstOutput] getInst] getMaster] getName]
+  if {[llength $loads] != 1 || ![string match BUF* $master]} {
+    error "the clock gate [$inst getName] drives [join $loads {, }], and its macro is driven by a $master"
+  }
+}
+puts "macro gates: each of [llength $macro_gates] drives one clock buffer, which drives its macro"
+
 # Time the tree: port budgets now count from the mean clock arrival
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Map each net of the core clock tree to the balance point above it: a tap, or a clock gate or channel buffer
+# Map each net of the core clock tree to the balance point above it: a tap or a clock gate
 proc map_points {points} {
   set point_of_net {}
   dict for {point pin} $points {
@@ -344,7 +340,7 @@ proc pad_points {points target tolerance} {
   return $pads
 }
 
-# Balance the taps to within a pad of the latest one, and then the clock gates, channel buffers and the leaves of
+# Balance the taps to within a pad of the latest one, and then the clock gates and the leaves of
 # ungated registers to within half a pad, on global routes: estimates from the placement put the trunk and the tap
 # trees 20 to 40 ps from the routed tree, in both directions
 set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
@@ -366,9 +362,6 @@ foreach inst [$block getInsts] {
     dict set groups [$inst getName] [$inst findITerm CLK]
   }
 }
-foreach inst $channel_buffers {
-  dict set groups [$inst getName] [$inst findITerm A]
-}
 set tap_of_net [map_points $taps]
 set group_of_net [map_points $groups]
 foreach pin [all_registers -clock [get_clocks ck_core] -clock_pins -edge_triggered] {
@@ -383,7 +376,7 @@ foreach pin [all_registers -clock [get_clocks ck_core] -clock_pins -edge_trigger
 }
 set group_pads [pad_points $groups $target $pad_tolerance]
 puts "padded [dict size $tap_pads] taps with [llength [concat {*}[dict values $tap_pads]]] buffers, \
-  [dict size $group_pads] gates, channel buffers and leaves with [llength [concat {*}[dict values $group_pads]]]"
+  [dict size $group_pads] gates and leaves with [llength [concat {*}[dict values $group_pads]]]"
 dict for {tap times} [point_arrivals [map_points $taps]] {
   puts [format "%s: %.1f to %.1f ps" $tap {*}$times]
 }

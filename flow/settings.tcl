@@ -93,8 +93,7 @@ set trunk_width 0.032
 set trunk_spacing 0.064
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set tap_buffer BUFx12f_ASAP7_75t_SL
-set channel_buffer BUFx12f_ASAP7_75t_SL
-set path_buffer_offset 1.5
+set path_gate_offset 1.5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_wire_layers {M4 M5}
 set clock_max_slew 50
@@ -116,7 +115,10 @@ set route_iterations 64
 # Routed ECO: sign-off's extraction placed the input ports' reference arrival 7.4 ps later than the
 # flow's, so the setup repair keeps 12 ps in hand
 set eco_setup_margin 12
-set eco_hold_margin 5
+
+# Sign-off read hold on the register port's input paths at FF 6.6 ps below the flow's extraction, and
+# the specification aims at 5 ps of hold in the block, so the hold repair keeps 13 ps in hand
+set eco_hold_margin 13
 
 # Fill: plain fillers of each threshold, because decap cells added after routing can break spacing to the wires
 set fill_cells {}
