@@ -3,6 +3,11 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who worked concrete
 cases through it. A second reading of the plan and the requirements added the cases DR-18 to DR-23.
+The clock gate of each SRAM macro, added in release 1.1 to cut the macros' clock power, was reviewed
+the same way before its RTL was written, by a reviewer who got only the change's plan and the
+specification. That review added DR-24 to DR-28. It also worked through the gates' enable timing,
+read data while a clock is stopped, the first access after reset, scan shift and the four-state
+reset check, and found no fault there.
 Each row gives the failing case, its severity, the fix, and the test or run that covers it. Runs
 named in the last column are runs of the testbench (``+test=NAME``) unless they name a script.
 
@@ -176,3 +181,46 @@ named in the last column are runs of the testbench (``+test=NAME``) unless they 
      - A read whose address phase overlaps a write's data phase gets one wait state and sees the write
        and its effects.
      - registers
+   * - DR-24
+     - The kit's ICGx1 gate cannot drive a macro clock pin. Into 26 fF (25 fF of pin and the channel
+       wire) it gives 184.6 ps of delay and a 370.7 ps edge at SS, longer than the 357 ps high phase,
+       and 558 ps into the 39.3 fF of the path macro farthest up its channel. The plan relied on the tree builder to
+       buffer such a net, which OpenROAD's does not do for a net with one sink.
+     - serious
+     - A clock buffer stands behind each macro gate. The tree builder of the layout flow adds one on
+       each one-sink gated net (BUFx12f, and BUFx24 for the farthest path macro), and the clock tree
+       step fails unless every macro gate drives exactly one buffer that drives its macro.
+     - clock tree step; sign-off electrical and slack; the farthest path macro's clock edge is 86.2 ps
+       at SS
+   * - DR-25
+     - Without that buffer every macro clock pin arrives at 431 to 490 ps, so insertion delay (380 ps)
+       and skew (60 ps) fail, read paths from B lose about 130 ps of setup, and 1,008 macro input pins
+       lose their hold.
+     - serious
+     - The buffer of DR-24. The tree then balances each gate as a sink, and the padding step pads a
+       gate whose macro arrives early.
+     - clock tree check at SS; sign-off slack in both modes at SS and FF
+   * - DR-26
+     - The clock tree script stops on an empty list of channel buffers once the macro clock pins leave
+       ``ck_core``, and its copy loop for the units' gates takes the macro gates too and moves each
+       onto its macro's clock pin, 88 um up the path channel for the farthest path macro.
+     - minor
+     - The channel buffers are gone. The macro gates are found by what they drive, kept out of the
+       copy loop, and placed at the band end of their channels, the path macros' gates a row pair
+       apart west of their channel.
+     - clock tree step's list of the 37 gates; sign-off placement and ir
+   * - DR-27
+     - The plan argued that a consumer taking read data after an idle edge would read X and fail the
+       bench, but the bench is a two-state build in which an X assignment gives a fixed value.
+     - minor
+     - Every consumer was traced: each takes read data at the first edge after the read and masks an
+       unread macro with a registered copy of its enable. The bench's runs are also made with every
+       explicit X random, on the ungated and the gated RTL.
+     - ``tests/xrandom/run``; the SRAM wrapper unit test
+   * - DR-28
+     - The plan gave 1.345 pJ per rising edge for 3.77 mW at 1.4 GHz, which gives 1.88 mW. The macros'
+       Liberty books 1.345 pJ on each edge of the clock.
+     - minor
+     - The figure is 2.69 pJ per clock cycle. The totals of 139.5 mW and 11.7 mW stand.
+     - sign-off power
+

@@ -50,6 +50,10 @@ Every input is registered before use and every output comes from a register, so 
 path crosses the block. A transfer takes place on a rising edge of ``ck_core`` at which valid and
 ready are both high. Ready outputs come from skid buffers.
 
+Since release 1.1 each SRAM macro is clocked only in the cycles in which it is read or written, and
+``scan_en`` opens every one of those clock gates. Nothing that is seen at the ports or registers
+changed with it: the same inputs give the same outputs in the same cycles.
+
 Samples
 -------
 

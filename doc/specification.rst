@@ -275,8 +275,15 @@ file synchronously. Control registers reset synchronously, since no ASAP7 scan f
 asynchronous reset, and datapath registers have none.
 
 Each unit's registers sit behind one clock gate (the kit's ICG cell behind a wrapper), enabled while
-the unit is started, busy or in reset. The SRAM macros are clocked from ungated branches, since each
-has its own enable.
+the unit is started, busy or in reset. Each SRAM macro has a clock gate of its own inside its
+wrapper, enabled by the macro's access (its ``ce``, a read or a write in that cycle), so a macro
+sees a clock edge only in a cycle in which it is read or written. Its ``ce_in`` pin still gets the
+same enable, so the macro does on each edge what it did without the gate. Between accesses the read
+data holds the last word read, where the ungated macro's model turned it unknown, and every
+consumer takes read data in the cycle after the read as before. The gates' test enable is
+``scan_en``, so every macro is clocked in the shift mode. Release 1.1 added these gates because the
+macros' clock pins drew about half of the block's power on the workload while most macros are idle
+for most of a symbol.
 
 Test structure
 --------------
@@ -346,9 +353,9 @@ Clock tree
 
 ``ck_core`` enters at the southwest corner and runs on a buffered trunk on M6 and M7, at twice the
 minimum width and spacing and built from SLVT buffers, up into the band and east along its centre
-line. Its taps feed local trees. The macros are clocked from ungated taps. A clock buffer at the
-band end of each macro channel is placed before the tree is built and is balanced as a sink. The
-tree builder balances through the clock gates, with every gated net listed. The targets are an
+line. Its taps feed local trees. Each macro's clock gate is placed at the band end of its pin
+channel, beside the macro's clock pin, before the tree is built, and is balanced as a sink like the
+units' gates. The tree builder balances through the clock gates, with every gated net listed. The targets are an
 insertion delay of at most 380 ps and a skew of at most 60 ps at the slow corner, over every
 register and macro clock pin, so that the block matches both neighbours. The farthest clock pin is
 about 600 um of wire from the entry. ``ck_fab`` has its own small tree.
