@@ -2,9 +2,9 @@
 
 TEST_DIR ?= $(BUILD)/tests
 
-.PHONY: test test-signoff test-model test-cases test-units test-checks
+.PHONY: test test-signoff test-model test-cases test-units test-xrandom test-checks duty
 
-test: test-signoff test-model test-cases test-units test-checks
+test: test-signoff test-model test-cases test-units test-xrandom test-checks
 
 # Run sign-off's source-only checks: the lock, the design, every bench run, coverage and mutants
 test-signoff:
@@ -32,6 +32,14 @@ test-units: test-model
 	BUILD_DIR=$(TEST_DIR)/units/regfile tests/units/regfile/run.sh
 	tests/units/top/run $(TEST_DIR)
 	BUILD_DIR=$(TEST_DIR)/units/tb_selftest tests/units/tb_selftest/run.sh
+
+# Run every bench run again with each explicit X random, so that an idle macro's read data is random
+test-xrandom:
+	tests/xrandom/run $(TEST_DIR)
+
+# Count each macro's clocked cycles on the workload, in the window that sign-off's power check counts
+duty:
+	FROM_NS=40035 TO_NS=902304 tests/power/run $(TEST_DIR)
 
 # Run the check scripts and the flow gate on their good and bad inputs, and the four-state reset check on the RTL
 test-checks:
