@@ -2,7 +2,7 @@
 # Register file testbench
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${BUILD_DIR:-$root/build/units/regfile}
+build=$(realpath -m "${BUILD_DIR:-$root/build/units/regfile}")
 cd "$root"
 
 # run at three phases of the core clock against the fabric clock

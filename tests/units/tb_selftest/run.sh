@@ -2,7 +2,7 @@
 # Top-level testbench self-test
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${BUILD_DIR:-$root/build/units/tb_selftest}
+build=$(realpath -m "${BUILD_DIR:-$root/build/units/tb_selftest}")
 cd "$root"
 
 # build the bench and run the register run
