@@ -38,9 +38,10 @@ equiv-broken:
 	if EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=600 tools/equiv/run_equiv_pair.sh \
 	  $(EQUIV_DIR)/broken/golden.v $(EQUIV_DIR)/broken/candidate.v $(EQUIV_DIR)/broken/run; then \
 	  echo "FAIL equiv-broken: the broken netlist passed"; exit 1; \
-	else \
-	  echo "PASS equiv-broken: the broken netlist failed"; \
 	fi
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(EQUIV_DIR)/broken/run/run.log || \
+	  { echo "FAIL equiv-broken: the broken netlist got no answer of not equivalent"; exit 1; }
+	echo "PASS equiv-broken: the broken netlist was found not equivalent"
 
 # Surviving mutants of the sign-off draw that no input can bring to an output, proved against the frozen
 # RTL. Mutants 29, 94 and 105 are known to the script too, but end without an answer.

@@ -28,7 +28,10 @@ for side in golden candidate; do
   esac
 done
 
-# Write the job: register for register, with the clock gates that the tree builder copied
+# Write the job: register for register, with the clock gates that the tree builder copied. Each library
+# clock gate is read as the enable of what it clocks (clock_gates: as_enables), because with the SRAM
+# macros behind gates of their own eqcheck took none of the 36 copies of the units' gates as a partner
+# when it read the gates as cells (INCONCLUSIVE, unmatched-registers) on the layout of release 1.1.
 quoted=$(for library in $libraries; do printf "'%s', " "$library"; done | sed 's/, $//')
 cat > "$folder/job.yaml" <<JOB
 input_paths: ['in/golden.v', 'in/candidate.v']
@@ -37,6 +40,7 @@ verilog_design2_top: '$top'
 liberty_files: [$quoted]
 registers: paired
 cloned_gates: allow
+clock_gates: as_enables
 clock: ['ck_core', 'ck_fab']
 control_rule: off
 threads: $threads
