@@ -30,3 +30,17 @@ Broken copy against the placed      not proved (exit 2), fails  102 s
 The broken copy ends with exit 2, not 1, because the clock gate copies stay unpaired once a
 difference is found. Any exit other than 0 fails the step. The ``equiv_routed`` row is removed
 from ``signoff/pending``.
+
+Release 1.1 put a clock gate on each SRAM macro, and on that layout the second step ended without an
+answer (exit 2, unmatched-registers): the equivalence tool no longer took the tree builder's 36
+copies of the units' gates as partners while it read the gates as cells. The second step's job now
+reads each library clock gate as the enable of what it clocks (``clock_gates: as_enables``), and the
+broken copy must end with the verdict not equivalent, no longer with any failure:
+
+==================================  ==========================  ========
+Step, layout of release 1.1         Verdict                     Time
+==================================  ==========================  ========
+Placed netlist against the RTL      equivalent (exit 0)         144 s
+Final netlist against the placed    equivalent (exit 0)         3 s
+Broken copy against the placed      not equivalent (exit 1)     5 s
+==================================  ==========================  ========
