@@ -184,14 +184,14 @@ named in the last column are runs of the testbench (``+test=NAME``) unless they 
    * - DR-24
      - The kit's ICGx1 gate cannot drive a macro clock pin. Into 26 fF (25 fF of pin and the channel
        wire) it gives 184.6 ps of delay and a 370.7 ps edge at SS, longer than the 357 ps high phase,
-       and 558 ps into the 39.3 fF of the path macro farthest up its channel. The plan relied on the tree builder to
-       buffer such a net, which OpenROAD's does not do for a net with one sink.
+       and 558 ps into the 39.3 fF of the path macro farthest up its channel. The plan relied on
+       the tree builder to buffer such a net, which OpenROAD's does not do for a net with one sink.
      - serious
      - A clock buffer stands behind each macro gate. The tree builder of the layout flow adds one on
        each one-sink gated net (BUFx12f, and BUFx24 for the farthest path macro), and the clock tree
        step fails unless every macro gate drives exactly one buffer that drives its macro.
-     - clock tree step; sign-off electrical and slack; the farthest path macro's clock edge is 86.2 ps
-       at SS
+     - clock tree step; sign-off electrical and slack (the farthest path macro's clock edge was
+       86.2 ps at SS on the first gated layout, ``runs/sram_clock_gates.rst``)
    * - DR-25
      - Without that buffer every macro clock pin arrives at 431 to 490 ps, so insertion delay (380 ps)
        and skew (60 ps) fail, read paths from B lose about 130 ps of setup, and 1,008 macro input pins

@@ -44,7 +44,8 @@ Power on the workload                       285.8 mW     155.5 mW     155.7 mW
 The first layout's worst setup path runs between registers of the impulse builder, from a clock
 gate copy in column 3 to one in column 6, and touches no macro. The worst ENA path of a macro gate
 had +95.8 ps (u_wkb_bank6), where the review had estimated about +6 ps for u_coef1 on the 1.0
-layout (it read +111.7 ps). The worst hold at FF stayed on the register port's input paths
+layout (it read +111.7 ps). The clock edge at the path macro farthest up its channel was 86.2 ps at
+SS, behind the BUFx24 that the tree builder put there, against 96 ps behind the channel buffer of 1.0. The worst hold at FF stayed on the register port's input paths
 (``ahb_haddr`` to ``u_regfile.phase_address``), which sign-off read 6.6 ps below the router's
 extraction (+3.2 ps against +9.8 ps). The routed ECO's hold margin was raised from 5 ps to 13 ps
 for the second layout, which rerouted 5,637 nets instead of 2,109 and gave +8.85 ps at sign-off,
