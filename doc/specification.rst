@@ -378,7 +378,8 @@ the kit's technology LEF, RC settings and layer map without M8, M9 and their via
 Sign-off
 --------
 
-The block is signed off at release 1.0.1, commit 60ddb7f. The release run of the sign-off command
-on that commit's final layout, rebuilt from a clean checkout with the default build folder, passed
-every check with nothing open, and the project's own checks passed on the same layout. The run and
-its figures are in the run records (``runs/signoff_head.rst``).
+The block is signed off at release 1.1, commit 4484056. The release run of the sign-off command on
+that commit's final layout, rebuilt from a clean checkout with the default build folder, passed
+every check with nothing open, and the project's own checks passed on the same layout. The runs and
+their figures are in the run records (``runs/sram_clock_gates.rst``, and ``runs/signoff_head.rst``
+for release 1.0.1).

@@ -17,7 +17,7 @@ byte:
 ==========================================  ===============================
 Streams of the c7f7357 final DEF            Result
 ==========================================  ===============================
-before, streams 74 minutes apart           1,650 bytes differ, dates only
+before, streams 74 minutes apart            1,650 bytes differ, dates only
 after, two streams 61 s apart               identical (``cmp``)
 ==========================================  ===============================
 

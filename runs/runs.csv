@@ -29,3 +29,4 @@ clean_0ca3c20,130044e,gds,85250,14195,29.1,0.0,1.9,0,,signoff_head.rst
 release_60ddb7f,130044e,gds,85250,14195,29.1,0.0,1.9,0,0,signoff_head.rst
 gates_first,4c81b6a,gds,86388,,9.4,0.0,3.2,0,0,sram_clock_gates.rst
 record_gates,4c81b6a,gds,86388,14221,9.2,0.0,8.9,0,0,sram_clock_gates.rst
+release_4484056,4c81b6a,gds,86388,14221,9.2,0.0,8.9,0,0,sram_clock_gates.rst

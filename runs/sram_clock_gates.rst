@@ -68,20 +68,19 @@ wrapper, over the window that sign-off's power check counts (40,035 to 902,304 n
 of ``ck_core``). A macro's duty is its cycles with ``ce`` high over the cycles run, which with the
 gate is the share of clock edges that reach it.
 
-=====================================  ===============  ========
-Macros                                 Cycles clocked   Duty
-=====================================  ===============  ========
-``smp`` slot 1, each of 4              8,192            0.68%
-``smp`` slots 0 and 2, each of 8       0                0.00%
-``path`` 0, 1, 2                       512, 768, 512    0.04 to 0.06%
-``wka`` banks, each of 8               16,442 to 16,454 1.36%
-``wkb`` banks, each of 8               316,281 to       26.19 to
-                                       316,496          26.21%
-``coef`` 0                             0                0.00%
-``coef`` 1                             1,049,600        86.91%
-``resp``, each of 4                    9,896 to 9,897   0.82%
-All 37, summed                                          3.135
-=====================================  ===============  ========
+=====================================  ===================  ==============
+Macros                                 Cycles clocked       Duty
+=====================================  ===================  ==============
+``smp`` slot 1, each of 4              8,192                0.68%
+``smp`` slots 0 and 2, each of 8       0                    0.00%
+``path`` 0, 1, 2                       512, 768, 512        0.04 to 0.06%
+``wka`` banks, each of 8               16,442 to 16,454     1.36%
+``wkb`` banks, each of 8               316,281 to 316,496   26.19 to 26.21%
+``coef`` 0                             0                    0.00%
+``coef`` 1                             1,049,600            86.91%
+``resp``, each of 4                    9,896 to 9,897       0.82%
+All 37, summed                                              3.135
+=====================================  ===================  ==============
 
 The workload is the sign-off bench's sustained run of one measured symbol, so the sample slots and
 the coefficient macros that this symbol does not use show no access at all. The sum, 3.135 macros,
@@ -139,3 +138,65 @@ proved the final netlist equal to the placed one register by register in 3 s (th
 copy, one AND gate made an OR gate, now requires the verdict NOT-EQUIVALENT: on an earlier layout
 that copy had ended INCONCLUSIVE, which the old check took as the expected failure.
 
+
+CI's layout gate
+----------------
+
+A CI dry run of b824203, the commit with the figures of the record run, failed at the layout gate:
+the router's own extraction after the routed ECO reads -2.7 ps of setup in func mode at SS, on the
+impulse builder path ``u_impulse.result_word[6]`` to ``u_impulse.result[91]``, between the builder's
+gate copies in columns 3 and 6. Sign-off's extraction and timer read +9.2 ps on the same layout, and
+the router's extraction holds about 12% more wire capacitance than sign-off's (``runs/views.rst``).
+The ECO, with its 12 ps setup margin, did not close the path in the router's view. The gate fails on
+any negative slack that ``signoff/pending`` does not list, so the row ``flow_func_slow_setup`` stands
+there with its figure. The sign-off command does not read rows under the project's own keys. The
+release run that had started on b824203 was stopped in its DRC step, 25 minutes in, and started
+again on 4484056, which adds only that row.
+
+Release run of 4484056 (release 1.1)
+------------------------------------
+
+The run repeated the README's command exactly: a clean clone of 4484056 with the locked files beside
+it, ``build/`` created by the run as a plain folder inside the clone, no ``BUILD`` given, ``make
+signoff SIGNOFF_FLAGS=--release`` with the Makefile's default of 4 sign-off jobs, then ``make
+views``. The sign-off and the own checks took 1 h 30 min, on a machine shared with CI's dry run for
+part of it. The command's lines::
+
+  PASS  lock, rebuilt (3 of 3), size, design, structure, bench, coverage, equiv, lvs, placement
+  PASS  crossings, electrical, parasitics, corners, rtl, grid, constrained, clocks, exceptions, sdc
+  PASS  slack        36 of 36 items passed     setup_slack_ns=0.009156  hold_slack_ns=0.00885
+  PASS  gatesim, macros
+  PASS  power        4 of 4 items passed       power_mw=155.69
+  PASS  routing
+  PASS  ir           2 of 2 items passed       VDD 1.90%, VSS 1.88% (12.0 mV)
+  PASS  mutants      2 of 2 items passed       28 of 30, 18 of 20
+  PASS  drc          3 of 3 items passed       gds/wires: 0 missing, gds/cells: 0 differ
+  PASS  goals, record (20 of 20)
+  N/A   frozen, antenna, levels, faults
+  SIGNOFF PASS icic: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every figure equals the record run's, and the final GDS equals the record run's byte for byte.
+Every one of the project's own checks passed, and so did the three checks of the views:
+
+======================  ======================================================  ========
+Check                   Result                                                  Verdict
+======================  ======================================================  ========
+SLVT share              22.76%, limit 35%                                       pass
+Floorplan and scan      die as frozen, 62.07% at the start, macros, pins,       pass
+                        keep-outs, layers, 16 chains
+Clock tree at SS        insertion 344.0 ps (380), skew 32.5 ps (60), over       pass
+                        10,296 registers and 37 macro clock pins
+GDS layers              no shape above M7                                       pass
+Scan chains             16 chains hold all 10,458 scan flops, each gated        pass
+Scan shift              16 chains shifted 718 bits each                         pass
+Four-state reset        every control output known after reset                  pass
+Equivalence             placed netlist = RTL (134 s), final netlist = placed    pass
+                        netlist (3 s)
+Flat constraints        ``func`` and ``shift``                                  pass
+LEF against final DEF   outline, 256 pins, layers and shapes                    pass
+Liberty against block   20 interface slacks 0.44 to 3.30 ps below sign-off's    pass
+======================  ======================================================  ========
+
+``make views`` built every view, and its LEF equals the committed one. CI's script passed on
+4484056 from a clean clone with an empty HOME, 13 steps in 25.4 minutes, the stream, its broken DEF
+and the sign-off LVS in ``build/`` among them.

@@ -234,6 +234,16 @@ Open items
 - The LEF carries no antenna values for the pins, and no SoC has yet routed to it.
 - No model of the shift mode is written, and the ``scan_*`` ports, ``rst_core_n`` and ``scan_en``
   have no row in the table, since they carry no budget of their own in the functional mode.
-- CI stops at the routed ECO, so it runs no view script.
+- CI streams the GDS and runs the sign-off LVS on it, but runs no view script.
 - On a build copied from elsewhere, give make ``-o BUILD/final/icic.def -o BUILD/final/icic.gds``, or it
   rebuilds the whole flow because the checkout is newer than the copy.
+
+Views of release 1.1
+--------------------
+
+``make views`` on the layout with the SRAM clock gates wrote an abstract LEF equal byte for byte to
+the committed one, so the outline and all 256 pins are unchanged. The SS and FF Liberty models
+changed with the timing and were committed with ``make views-update``. In the record run of that
+layout the Liberty check passed, with the 20 interface slacks 0.44 to 3.30 ps below sign-off's
+(0.05 to 2.79 ps in 1.0.1).
+
