@@ -30,6 +30,21 @@ foreach macro $macros {
 }
 set tap_cell TAPCELL_ASAP7_75t_R
 
+# Read one corner's libraries only, as sign-off does: with both loaded, a written model takes the slow
+# clock-to-output at the fast corner
+proc read_corner_libs {corner} {
+  if {$corner eq "SS"} {
+    set libs $::slow_libs
+  } elseif {$corner eq "FF"} {
+    set libs $::fast_libs
+  } else {
+    error "CORNER is SS or FF, not $corner"
+  }
+  foreach lib $libs {
+    read_liberty $lib
+  }
+}
+
 # Masters without logic, which the netlists for simulation and equivalence leave out
 proc physical_masters {} {
   set names {}

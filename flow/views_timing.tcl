@@ -15,17 +15,7 @@ if {$mode eq "func"} {
   error "MODE is func or shift, not $mode"
 }
 
-# Load this corner's libraries only, because with both loaded the fast view takes the slow clock-to-output
-if {$corner eq "SS"} {
-  set libs $slow_libs
-} elseif {$corner eq "FF"} {
-  set libs $fast_libs
-} else {
-  error "CORNER is SS or FF, not $corner"
-}
-foreach lib $libs {
-  read_liberty $lib
-}
+read_corner_libs $corner
 read_db $build/final/icic.odb
 read_spef $out/icic_$corner.spef
 

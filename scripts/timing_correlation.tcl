@@ -7,16 +7,7 @@ set corner $::env(CORNER)
 set list $::env(ENDPOINTS)
 
 # Read one corner, as sign-off does, with the ECO's layout and parasitics
-if {$corner eq "SS"} {
-  set libs $slow_libs
-} elseif {$corner eq "FF"} {
-  set libs $fast_libs
-} else {
-  error "CORNER is SS or FF, not $corner"
-}
-foreach lib $libs {
-  read_liberty $lib
-}
+read_corner_libs $corner
 read_db $build/eco/icic.odb
 set ::clock_tree_built 1
 read_spef $build/eco/icic.spef
