@@ -93,18 +93,18 @@ insertion delay from that pin to its registers and SRAMs is held at 380 ps or le
 carriers with it. The port budgets count from the mean clock arrival at the block's port registers,
 so a neighbour balanced to the same insertion delay sees them as stated.
 
-Balance the SoC's tree to the block's mean clock arrival at its port registers. The whole sign-off
-run of release 1.1 measured these from the clock pins (those of 1.0.1 in parentheses):
+Balance the SoC's tree to the block's mean clock arrival at its port registers. The release run of
+release 1.2 measured these from the clock pins (those of 1.1 in parentheses):
 
 ============  ==========================  ==========================
 Clock         SS, 0.63 V, 100 C           FF
 ============  ==========================  ==========================
-``ck_core``   321.1 ps (307.2 ps)         215.3 ps (207.6 ps)
-``ck_fab``    103.6 ps (104.8 ps)         61.3 ps (62.1 ps)
+``ck_core``   319.8 ps (321.1 ps)         215.0 ps (215.3 ps)
+``ck_fab``    102.2 ps (103.6 ps)         59.7 ps (61.3 ps)
 ============  ==========================  ==========================
 
 Over every register and SRAM clock pin, the insertion delay of ``ck_core`` at SS is at most
-344.0 ps and its skew 32.5 ps (clock tree check of the same run; 336.2 ps and 28.8 ps in 1.0.1).
+349.8 ps and its skew 34.7 ps (clock tree check of the same run; 344.0 ps and 32.5 ps in 1.1).
 Since release 1.1 each SRAM macro is clocked through a gate of its own, enabled only in cycles with
 an access, so the block's clock load on ``ck_core`` no longer toggles the macros' clock pins in idle
 cycles. Nothing at the ports changed with it: the pins, the outline, the budgets and the behaviour
@@ -159,10 +159,10 @@ VSS      12.624 and 15.712, plus 40 k (k = 0 to 10)    11.18, plus 40 j (j = 0 t
 =======  ============================================  ==========================================
 
 The block's static drop, at most 2.5% of 0.63 V per rail at the slow corner with every macro active,
-is its own share. The whole sign-off run of release 1.1 measured 1.90% on VDD and 1.88% on VSS
-from ideal supplies at these points (2.31% and 2.37% in 1.0.1). The block draws 155.7 mW on the
-sign-off workload at SS (285.8 mW in 1.0.1), of which 108 mW is the specification's assumed macro
-power. The SoC's drop down to the feed points adds to it, so keep the
+is its own share. The release run of release 1.2 measured 1.87% on VDD and 1.86% on VSS from
+ideal supplies at these points (1.90% and 1.88% in 1.1, 2.31% and 2.37% in 1.0.1). The block draws
+156.1 mW on the sign-off workload at SS (155.7 mW in 1.1, 285.8 mW in 1.0.1), of which 108 mW is the
+specification's assumed macro power. The SoC's drop down to the feed points adds to it, so keep the
 SoC's share within what its own limit leaves above the block's 2.5%.
 
 Test
@@ -240,7 +240,7 @@ Estimates
 The kit gives the SRAM macros a typical timing view only, so every path into or out of a macro is
 timed with a 10% derate on the macro instead of its own slow and fast views, and the figures that
 rest on those paths are estimates: the block's slack on paths through the macros, the Liberty
-models' arcs that pass a macro, and the macros' share of the power (125.0 mW of 155.7 mW in the
-whole run of release 1.1, and 252.8 mW of 285.8 mW in 1.0.1). The power and the static drop add the specification's 3 mW per 2048x39 or 256x128
+models' arcs that pass a macro, and the macros' share of the power (125.0 mW of 156.1 mW in the
+release run of 1.2, 125.0 mW of 155.7 mW in that of 1.1, and 252.8 mW of 285.8 mW in 1.0.1). The power and the static drop add the specification's 3 mW per 2048x39 or 256x128
 macro and 2 mW per 256x64 macro, all active, to what the macros' typical views give, and rest on no
 measured macro current.

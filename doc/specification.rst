@@ -458,9 +458,9 @@ judges.
 Sign-off
 --------
 
-The block is signed off at release 1.1, commit 4484056. The release run of the sign-off command on
+The block is signed off at release 1.2, commit 0c35406. The release run of the sign-off command on
 that commit's final layout, rebuilt from a clean checkout with the default build folder, passed
-every check with nothing open, and the project's own checks passed on the same layout. The runs and
-their figures are in the run records (``runs/sram_clock_gates.rst``, and ``runs/signoff_head.rst``
-for release 1.0.1). The spare cells and decap of release 1.2 stand on main, and the whole release run of the
-sign-off command on their layout has not been made yet.
+every check with nothing open, with the spare cells and decap in the layout, and the project's own
+checks passed on the same layout, the spare and decap figures of this specification among them.
+The runs and their figures are in the run records (``runs/spare_cells.rst`` for release 1.2,
+``runs/sram_clock_gates.rst`` for release 1.1 and ``runs/signoff_head.rst`` for release 1.0.1).

@@ -33,3 +33,4 @@ release_4484056,4c81b6a,gds,86388,14221,9.2,0.0,8.9,0,0,sram_clock_gates.rst
 spares_b5,4c81b6a,gds,86388,,21.2,0.0,14.7,0,0,spare_cells.rst
 spares_b9,4c81b6a,gds,86388,,12.8,0.0,13.9,0,0,spare_cells.rst
 spares_b10,4c81b6a,gds,86388,14392,18.7,0.0,13.8,0,0,spare_cells.rst
+release_0c35406,4c81b6a,gds,86388,14392,18.7,0.0,13.8,0,0,spare_cells.rst

@@ -382,3 +382,28 @@ FF      hold   scan       output  ck_fab    239.97    240.48       -0.50
 
 Without the extra hold band the two ``scan_in`` hold rows read 2.61 and 2.51 ps better than
 sign-off on this layout. The broken copies still fail in both modes.
+
+Release run of 1.2
+------------------
+
+In the release run of 0c35406 (``runs/spare_cells.rst``) the sign-off command's rebuilt check gave
+``5 of 5 items passed``: the LEF and the four Liberty models built from the released layout equal
+the committed ones, which were written from the same layout (``b10``, byte-identical final DEF and
+GDS). Both Liberty checks passed, the functional one with 20 rows 0.23 to 4.86 ps below sign-off and
+the shift one with 28 rows 0.23 to 10.50 ps below it. The scan rows:
+
+======  =====  =========  ======  =======  =======  ========  ==========
+Corner  Check  Interface  Port    Clock    Liberty  Sign-off  Difference
+======  =====  =========  ======  =======  =======  ========  ==========
+SS      setup  scan       input   ck_core  2543.50   2549.14       -5.64
+SS      setup  scan       input   ck_fab   2304.89   2315.38      -10.50
+SS      setup  scan       output  ck_core  2488.29   2490.03       -1.74
+SS      setup  scan       output  ck_fab   2428.28   2429.89       -1.61
+FF      hold   scan       input   ck_core    22.98     31.08       -8.09
+FF      hold   scan       input   ck_fab    236.13    239.56       -3.43
+FF      hold   scan       output  ck_core    86.93     87.89       -0.96
+FF      hold   scan       output  ck_fab    233.35    233.86       -0.51
+======  =====  =========  ======  =======  =======  ========  ==========
+
+The ``scan_in`` rows are the ones furthest from sign-off, since the wire from each pin's buffer to
+its chain runs about 100 um, and the -8.09 ps hold row is the 8.0 ps band added above.
