@@ -155,6 +155,18 @@ the impulse builder's worst path ran from the copy in column 2 to the one in col
 ``u_impulse.result[26]``, has +48.3 ps at sign-off, and ``u_impulse.result[91]`` +56.3 ps. The
 copies still split the unit, and the margin comes from the new placement, so the cause stands.
 
+On the release layout the flow's timer, on sign-off's extraction at SS, splits that path's clock cost
+in two. Without derates the launch register ``u_impulse.add_word[7]`` is clocked at 337.0 ps, through
+tap 2 with four pad buffers of the balancing step and one more ahead of the column 2 copy, and the
+capture register ``u_impulse.result[26]`` at 304.1 ps, through tap 6 and the column 6 copy. So 32.9 ps
+of skew stand against the path. The derates add 353.8 - 337.0 ps to the launch clock and take
+304.1 - 288.9 ps from the capture clock, 32.0 ps, of which the reconvergence credit at
+``clock_trunk_0`` returns 8.1 ps. The path has +101.9 ps without derates and +48.2 ps with them
+(sign-off +48.3 ps). The cause is therefore the copies' skew as much as their unshared clock path.
+A next attempt would delay the column 6 copy's clock after the tree (useful skew, one leaf net at a
+time), which only pays if the paths that start at that copy's registers have the slack to give. It
+was not tried on this release.
+
 Spares and decap
 ----------------
 
