@@ -11,7 +11,7 @@ logged = $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 include tools/tools.mk
 include tools/flow.mk
-include scripts/checks.mk tools/checks.mk tools/equiv/equiv.mk tests/tests.mk scripts/scan.mk scripts/signoff.mk scripts/views.mk scripts/decap.mk
+include scripts/checks.mk tools/checks.mk tools/equiv/equiv.mk tests/tests.mk scripts/scan.mk scripts/signoff.mk scripts/views.mk scripts/decap.mk scripts/eco.mk
 
 # RTL in the order of design.json, which the sign-off RTL check reads too
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

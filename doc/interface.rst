@@ -161,6 +161,13 @@ pending configuration once both sides are out of reset (see Configuration). Beca
 releases HRESETn on a ``ck_fab`` edge, a transfer in the first cycle after the release is served
 normally.
 
+A fabric reset clears every event, SYMBOL_DONE included, and every enable, so ``irq`` is low from the
+first ``ck_fab`` edge of the reset and a read in the first cycle after the release returns 0 from
+EVENTS and IRQ_ENABLE. A core reset alone leaves SYMBOL_DONE and IRQ_ENABLE as they are. The
+register file takes no event word from the core while either side is in reset or has not yet seen
+the other side leave reset, so SYMBOL_DONE is set again only by a symbol that the core completes
+after the reset.
+
 Registers
 ---------
 
@@ -170,14 +177,15 @@ under Access rules.
 =======  ============  ======  ===========================================================  ============
 Offset   Name          Access  Fields                                                       Reset
 =======  ============  ======  ===========================================================  ============
-0x000    ID            RO      identification                                               0x1C1C0100
+0x000    ID            RO      identification, [7:0] metal revision                         0x1C1C0101
 0x004    CONFIG        RW      [1:0] CONSTELLATION, [5:4] ITERATIONS                        0x00000033
 0x008    CARRIERS      RW      [12:0] FIRST, [28:16] LAST                                   0x1D5002B0
 0x00C    PERIOD        RW      [13:0] symbol period T in samples, guard included            0x00002040
 0x010    COMMAND       WO      [0] APPLY, [1] FLUSH; reads 0                                0
 0x014    STATUS        RO      [0] CORE_RESET, [1] PENDING, [2] BUSY                        see below
-0x018    EVENTS        RW1C    [0] OVERRUN, [1] FRAMING, [2] OVERFLOW, [3] FRAME_CUT         0
-0x01C    IRQ_ENABLE    RW      [3:0] one enable per event                                   0
+0x018    EVENTS        RW1C    [0] OVERRUN, [1] FRAMING, [2] OVERFLOW, [3] FRAME_CUT,       0
+                               [4] SYMBOL_DONE
+0x01C    IRQ_ENABLE    RW      [4:0] one enable per event                                   0
 0x020    SYMBOLS       RO      [15:0] symbols whose last carrier has left, wrapping         0
 =======  ============  ======  ===========================================================  ============
 
@@ -185,6 +193,17 @@ CONSTELLATION is 0 for QPSK, 1 for 16-QAM, 2 for 64-QAM and 3 for 256-QAM. ITERA
 to 3. FIRST and LAST are carrier indices, with DC at 4096. With FIRST above LAST a symbol is
 processed but no carrier leaves. Unused register bits read 0. PERIOD below 8192 counts as 8192. Other
 offsets read 0 and ignore writes. ``irq`` is high while any event is set whose enable is set.
+
+SYMBOL_DONE is set in the ``ck_fab`` cycle in which SYMBOLS advances, that is, when the register
+file takes an event word from the core that carries a symbol count other than zero. A word that
+counts several symbols sets it once, and SYMBOLS still advances by the whole count. Use it to learn
+that a symbol's carriers have left without polling SYMBOLS. Like every event, it is cleared by
+writing 1 to its bit, and an event that arrives in the cycle of the clearing write stays set.
+
+SYMBOL_DONE and IRQ_ENABLE[4] exist from release 1.3, the block's first metal revision. In release
+1.2 and earlier, ID reads 0x1C1C0100, and bit 4 of EVENTS and IRQ_ENABLE reads 0 and ignores writes.
+The low byte of ID gives the metal revision (0x00 for release 1.2 and earlier, 0x01 for release 1.3),
+so software can tell the two apart.
 
 STATUS.CORE_RESET is 1 while the core is in reset and until the register file has seen it leave reset (a few ``ck_fab`` cycles later), PENDING is 1 from an apply until the core has
 taken that set as active, and BUSY is 1 while a request is open (sent and not yet acknowledged).
