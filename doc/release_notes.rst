@@ -1,0 +1,151 @@
+Release notes
+=============
+
+Each release of Skrymir-ICIC is named by its commit, because no release is tagged in the repository.
+The newest release comes first. Every figure below names the run that gave it, by its commit and
+its record under ``runs/``.
+
+Release 1.3
+-----------
+
+Release 1.3 is the block's first metal revision, made in metal alone on the base layers of release
+1.2 and wired from its spare cells. It adds the SYMBOL_DONE event (EVENTS[4]) and its enable
+(IRQ_ENABLE[4]), and ID reads 0x1C1C0101. The interface document describes the new bits. Release 1.3
+is not yet signed off, and its figures will stand in the README's table once its release run has
+been made.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 0c35406 and is signed off. In its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout with the default build folder ``build/`` gave
+SIGNOFF PASS with nothing open, DRC and LVS included, and every one of the project's own checks
+passed on the final layout (``runs/spare_cells.rst``). To build it again, clone the repository,
+``git checkout 0c35406``, and run that command and then ``make views``.
+
+Release 1.2 adds 1,008 spare cells in 36 clusters and 103.4 pF of decap to the base layers of
+release 1.1 (4484056), so that a later functional fix can be made in metal alone. The RTL, pins,
+die, macro places and grid are those of 1.1, and the abstract LEF is equal to that of 1.1 byte for
+byte. The RTL was frozen at 130044e, and the die of 444.42 x 342.36 um was fixed then. The clock
+gates of 1.1 are the only change to the RTL since the freeze. Until the work on release 1.3 began,
+the commits after 0c35406 changed only the records (README, ``doc/``, ``runs/``).
+
+The spare set serves a metal-only fix of a few registers and some tens of gates. The specification's
+spare section gives the mix, the pitch and the recipe, and the integration notes give the place of
+every cluster. The change was reviewed before its flow was written (DR-29 to DR-38). The router now
+times the routed layout on sign-off's own extraction, after its own extraction was found to hold 12%
+more wire capacitance, and ``make timing-correlation`` holds the flow to sign-off on the worst paths
+of each mode and corner. ``make views`` also writes ``icic_shift_SS.lib`` and ``icic_shift_FF.lib``
+for timing the scan chains. The picture shows the spare clusters (red) and the decap (blue) of the
+released layout (``runs/spares.png``).
+
+.. image:: ../runs/spares.png
+   :width: 450
+
+The release run of 0c35406 split its power on the sign-off workload at SS as below. The clock tree
+now also clocks the 75 spare registers.
+
+============================================  ========
+Part                                          1.2
+============================================  ========
+Macros, 108.0 mW of it the assumed power      125.0 mW
+Combinational cells                           16.3 mW
+Registers                                     9.0 mW
+Clock tree                                    5.8 mW
+Total                                         156.1 mW
+============================================  ========
+
+The bench's twelve runs simulate 4.07 million ``ck_core`` cycles together, against the 40 s that
+the test plan allows. The sign-off bench check took 31 s for them at 1dd1f71 on a shared machine
+and 36.5 s in the release run of 1.2, so the time depends on the machine's load. The four mutants
+that the sign-off bench cannot catch are settled by unit benches and a proof, and the cases take
+every output of the transform's butterfly beyond both saturation bounds
+(``runs/mutants_survivors.rst``).
+
+The release hands over these files from ``build/views/`` after ``make views``:
+
+* ``icic.gds``, the layout on M1 to M7 with the kit's cells merged and the 37 SRAMs as empty cells
+  named as in the kit, for the SoC's stream to fill
+* ``icic.lef``, the abstract
+* ``icic_SS.lib`` and ``icic_FF.lib``, the timing models of the functional mode, and
+  ``icic_shift_SS.lib`` and ``icic_shift_FF.lib``, those of the shift mode (the LEF and these four
+  are also committed in ``views/``)
+* ``icic.v`` for simulation, and ``icic_physical.v`` with taps, fillers, spares and decap for LVS
+* ``icic_SS.spef`` and ``icic_FF.spef``, and ``icic_func.sdc`` and ``icic_shift.sdc``, written flat
+* the set-up script ``flow/setup`` and the pin order ``constraints/icic.pins``
+
+The integration notes (``doc/integration.rst``) tell the SoC how to use the views and where the
+spares stand.
+
+Release 1.2 does not cover the following:
+
+* The cause of the impulse builder's path between gate copies of different clock columns. It has
+  +48.3 ps at sign-off because of the new placement, while 32.9 ps of skew between the copies and
+  24 ps of net clock derate still stand against it. The one attempt at its cause was dropped.
+* Antenna values on the LEF's pins.
+* Timing and power of the SRAMs from their own slow and fast views.
+* A proof of the mutant survivors 29, 94 and 105, which unit testbenches catch instead.
+
+The flow's correlation band (+2 to -10 ps), the shift models' band (35 ps) and the 8 ps added to
+the shift models' ``scan_in`` hold were set after the data they judge had been seen.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 4484056. Each SRAM wrapper clocks its macro through the project's clock gate
+wrapper, enabled by the macro's own access, with ``scan_en`` as the test enable, and the clock tree
+places each gate beside its macro's clock pin. Nothing changes at the ports. The same inputs give
+the same outputs in the same cycles, and the abstract LEF, with its outline and all 256 pins, is
+equal to that of 1.0.1 byte for byte. The die, pin order, macro places and grid are those of 1.0.1.
+The change was reviewed before its RTL (DR-24 to DR-28 in ``doc/design_review.rst``).
+
+To build release 1.1 as it was, clone the repository, ``git checkout 4484056``, and run ``make
+signoff SIGNOFF_FLAGS=--release`` and then ``make views`` there. Its views are the ones committed in
+``views/`` at that commit.
+
+The table below splits the power check of the release runs of 60ddb7f (1.0.1,
+``runs/signoff_head.rst``) and 4484056 (1.1, ``runs/sram_clock_gates.rst``):
+
+========================================  ===========  ===========
+Power on the sign-off workload at SS      1.0.1        1.1
+========================================  ===========  ===========
+Assumed macro power of the limits         108.0 mW     108.0 mW
+Macros' internal power from Liberty       139.4 mW     11.8 mW
+Macros' switching and leakage             5.4 mW       5.2 mW
+Combinational cells                       18.4 mW      16.2 mW
+Registers                                 9.2 mW       8.9 mW
+Clock tree buffers and gates              5.4 mW       5.6 mW
+Total                                     285.8 mW     155.7 mW
+========================================  ===========  ===========
+
+Release 1.1 did not cover the following:
+
+* A timing model of the shift mode.
+* Antenna values on the LEF's pins.
+* Timing and power of the SRAMs from their own slow and fast views. The kit has typical views only,
+  so those paths and the macros' power are estimates.
+* A proof of the mutant survivors 29, 94 and 105, which unit testbenches catch instead.
+
+Setup at SS had 9.2 ps of slack at sign-off, and the router's own view of the same path was
+-2.7 ps, a pending row that 1.2 removed.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit 60ddb7f, with the layout of 1.0 and the GDS stream repaired. The stream
+makes every path absolute before the reader sees it, and it fails on any reader warning that it does
+not list, or unless the GDS places every via of the DEF's nets. Its release run gave SIGNOFF PASS
+with nothing open and every own check passing (``runs/signoff_head.rst``).
+
+Release 1.0.1 stays buildable from its own commit. Clone the repository, ``git checkout 60ddb7f``,
+and run ``make signoff SIGNOFF_FLAGS=--release`` and then ``make views`` there. Its views are the
+ones committed in ``views/`` at that commit.
+
+Release 1.0
+-----------
+
+Release 1.0 (7f339b1) does not repeat from a clean checkout. With the default relative ``build/``,
+its GDS stream never read the technology LEF, lost every signal via and still exited 0, so
+``make signoff SIGNOFF_FLAGS=--release`` fails DRC and LVS on it. Its release run passed only
+because the build folder was given as an absolute path. Release 1.0.1 has the same layout with the
+stream repaired.
