@@ -103,6 +103,33 @@ To build release 1.1 as it was, clone the repository, ``git checkout 4484056``, 
 signoff SIGNOFF_FLAGS=--release`` and then ``make views`` there. Its views are the ones committed in
 ``views/`` at that commit.
 
+The figures below come from the release run of 4484056 (``runs/sram_clock_gates.rst``), a whole
+sign-off run from a clean checkout with the default build folder, with the project's own checks in
+the same run. Release 1.1 has no spare cells and no decap.
+
+=====================================  ================  ==================
+Target                                 Limit             1.1
+=====================================  ================  ==================
+Symbol time, 256 paths, 3 iterations   1,254,000 cycles  1,207,660 cycles
+Bench items (12 runs)                  all pass          16 of 16
+Coverage of lines and branches         90%               99.61%, 99.40%
+Mutants caught (all, control)          85%, 70%          93%, 90%
+Power on the sign-off workload, SS     230 mW            155.7 mW
+Setup, func and shift, SS              0 ps              +9.2 ps
+Hold, func and shift, FF               0 ps (aim 5)      +8.9 ps
+Insertion delay of ck_core at SS       380 ps            344.0 ps
+Skew of ck_core at SS                  60 ps             32.5 ps
+Static IR drop at SS, VDD and VSS      2.5%              1.90%, 1.88%
+DRC and LVS                            clean             pass, pass
+Shapes above M7 in the GDS             none              none
+SLVT share of cells                    35%               22.76%
+Die area, frozen at the RTL freeze     152,100-152,200   152,151.6 um2
+Cells synthesized (planned 82,000)     164,000           86,388
+Flow slack minus sign-off's, worst 20  +2 to -10 ps      -12 ps (one path)
+Liberty slack below sign-off's         0 to 5 ps         0.44 to 3.30 ps
+Committed views rebuilt                equal             3 of 3 equal
+=====================================  ================  ==================
+
 The table below splits the power check of the release runs of 60ddb7f (1.0.1,
 ``runs/signoff_head.rst``) and 4484056 (1.1, ``runs/sram_clock_gates.rst``):
 
