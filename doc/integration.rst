@@ -30,7 +30,11 @@ four Liberty files are also kept in ``views/``. The SRAMs are empty cells in the
 kit, for the SoC's stream to fill.
 
 The LEF gives the M7 feed straps as the supply pins and blocks M1 to M7 over the whole die, but for
-each signal pin and the spacing around it. ``icic_SS.lib`` and ``icic_FF.lib`` model the functional
+each signal pin and the spacing around it. Its pins carry no antenna values, because the kit's
+technology LEF and cell LEFs hold no antenna rule and no pin antenna area, and for the same reason
+the sign-off command's antenna check is not applicable to the block.
+
+``icic_SS.lib`` and ``icic_FF.lib`` model the functional
 mode, and the shift models are described under Test below. The clock pins of every Liberty file
 carry the block's insertion delay as clock tree paths. With an ideal clock, OpenSTA takes that
 delay off the block's arcs, as if the clock reached the block's registers at its ideal latency, so

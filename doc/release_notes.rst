@@ -82,9 +82,12 @@ Release 1.2 does not cover the following:
 * The cause of the impulse builder's path between gate copies of different clock columns. It has
   +48.3 ps at sign-off because of the new placement, while 32.9 ps of skew between the copies and
   24 ps of net clock derate still stand against it. The one attempt at its cause was dropped.
-* Antenna values on the LEF's pins.
 * Timing and power of the SRAMs from their own slow and fast views.
 * A proof of the mutant survivors 29, 94 and 105, which unit testbenches catch instead.
+
+The LEF carries no antenna values on its pins, because the kit's technology LEF and cell LEFs hold
+no antenna rule and no pin antenna area. For the same reason the sign-off command's antenna check
+is not applicable to the block. This holds for every release.
 
 The flow's correlation band (+2 to -10 ps), the shift models' band (35 ps) and the 8 ps added to
 the shift models' ``scan_in`` hold were set after the data they judge had been seen.
@@ -148,7 +151,6 @@ Total                                     285.8 mW     155.7 mW
 Release 1.1 did not cover the following:
 
 * A timing model of the shift mode.
-* Antenna values on the LEF's pins.
 * Timing and power of the SRAMs from their own slow and fast views. The kit has typical views only,
   so those paths and the macros' power are estimates.
 * A proof of the mutant survivors 29, 94 and 105, which unit testbenches catch instead.
