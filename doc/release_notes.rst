@@ -90,7 +90,8 @@ no antenna rule and no pin antenna area. For the same reason the sign-off comman
 is not applicable to the block. This holds for every release.
 
 The flow's correlation band (+2 to -10 ps), the shift models' band (35 ps) and the 8 ps added to
-the shift models' ``scan_in`` hold were set after the data they judge had been seen.
+the shift models' ``scan_in`` hold were set after the data they judge had been seen. Release 1.3 is
+judged against them unchanged.
 
 Release 1.1
 -----------
