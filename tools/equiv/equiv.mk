@@ -69,3 +69,25 @@ equiv-mutants-broken:
 	    echo "FAIL equiv-mutants-broken: the proof of $$mutant did not find the difference of $$mutant-check"; exit 1; \
 	  fi; \
 	done
+
+# The metal fix's layout against the synthesis of the patched RTL, with the spares that the fix took read as the RTL
+# registers that they hold
+.PHONY: fix-equiv fix-equiv-broken
+
+fix-equiv: fix-synth fix
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv/run_equiv_fix.sh \
+	  $(FIX)/synth/icic.v $(FIX)/final/icic.odb $(FIX)/equiv eco/registers.txt
+
+# See the proof fail when the two spare registers are read the other way round
+fix-equiv-broken: fix-synth fix
+	mkdir -p $(FIX)/equiv_broken
+	awk '/^#/ { print; next } NR > 1 { spare[++count] = $$1; register[count] = $$2 } \
+	  END { print spare[1], register[2]; print spare[2], register[1] }' eco/registers.txt > $(FIX)/equiv_broken/registers.txt
+	if EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=600 tools/equiv/run_equiv_fix.sh \
+	  $(FIX)/synth/icic.v $(FIX)/final/icic.odb $(FIX)/equiv_broken/run $(FIX)/equiv_broken/registers.txt \
+	  > $(FIX)/equiv_broken/run.log 2>&1; then \
+	  echo "FAIL fix-equiv-broken: the swapped registers passed"; exit 1; \
+	fi
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(FIX)/equiv_broken/run/run.log || \
+	  { echo "FAIL fix-equiv-broken: the swapped registers got no answer of not equivalent"; exit 1; }
+	echo "PASS fix-equiv-broken: the swapped registers were found not equivalent"
