@@ -2,11 +2,13 @@
 
 source flow/settings.tcl
 set mode $::env(MODE)
-set out $build/views
+# Views of the final layout of 1.2 by default, or of another step, such as the metal fix's
+set step [expr {[info exists ::env(VIEW_STEP)] ? $::env(VIEW_STEP) : "final"}]
+set out [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_db $build/final/icic.odb
+read_db $build/$step/icic.odb
 read_spef $out/icic_SS.spef
 
 # Read the mode's constraints on the routed tree, so that the budgets take their reference registers

@@ -3,7 +3,9 @@
 source flow/settings.tcl
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set out $build/views
+# Views of the final layout of 1.2 by default, or of another step, such as the metal fix's
+set step [expr {[info exists ::env(VIEW_STEP)] ? $::env(VIEW_STEP) : "final"}]
+set out [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
 file mkdir $out
 
 # Name the model by mode and corner, the functional one without its mode
@@ -16,7 +18,7 @@ if {$mode eq "func"} {
 }
 
 read_corner_libs $corner
-read_db $build/final/icic.odb
+read_db $build/$step/icic.odb
 read_spef $out/icic_$corner.spef
 
 # Drop the input drivers from the mode's constraints, since the model would count the clock port's

@@ -22,7 +22,9 @@ check-scripts:
 .PHONY: check-spares check-spares-broken
 CHECK_SPARES = python3 scripts/check_spares.py --outline $(BUILD)/floorplan/outline.tcl
 
-check-spares: $(BUILD)/final/icic.def
+SPARES_DEF ?= $(BUILD)/final/icic.def
+
+check-spares: $(SPARES_DEF)
 	$(CHECK_SPARES) --def $<
 
 # The same check must fail on a copy that lost one cluster, and on one whose spare register took another threshold
@@ -41,13 +43,14 @@ check-spares-broken: $(BUILD)/final/icic.def
 # The flow's slack on the ECO's layout against sign-off's, on the 20 worst setup and hold endpoints of each mode
 # and corner
 .PHONY: timing-correlation timing-correlation-broken
-CORRELATION_DIR ?= $(BUILD)/correlation
+CORRELATION_DIR  ?= $(BUILD)/correlation
+CORRELATION_STEP ?= eco
 
-timing-correlation: $(BUILD)/eco/icic.spef
+timing-correlation: $(BUILD)/$(CORRELATION_STEP)/icic.spef
 	python3 scripts/timing_correlation.py prepare --signoff $(SIGNOFF_DIR) --out $(CORRELATION_DIR)
 	for mode in func shift; do \
 	  for corner in SS FF; do \
-	    MODE=$$mode CORNER=$$corner ENDPOINTS=$(CORRELATION_DIR)/$${mode}_$$corner.endpoints \
+	    STEP=$(CORRELATION_STEP) MODE=$$mode CORNER=$$corner ENDPOINTS=$(CORRELATION_DIR)/$${mode}_$$corner.endpoints \
 	      FLOW_SLACKS=$(CORRELATION_DIR)/$${mode}_$$corner.flow.tsv $(RUN_PNR) scripts/timing_correlation.tcl \
 	      > $(CORRELATION_DIR)/$${mode}_$$corner.log 2>&1 || { tail -20 $(CORRELATION_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	  done; \

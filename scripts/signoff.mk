@@ -6,11 +6,14 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-command signoff-lvs signoff-checks flow-gate
 
-# Run the command and the project's checks, both even when the other fails, and fail if either failed
+# Run the command and the project's checks on 1.2's layout and on the metal fix of 1.3, each even when another
+# fails, and fail if any failed
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-command BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks BUILD=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory signoff-fix-command BUILD=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory signoff-fix-checks BUILD=$(BUILD) || status=1; \
 	exit $$status
 
 # Run every check of the sign-off command on the final layout; SIGNOFF_FLAGS=--record renews runs/signoff.csv

@@ -6,11 +6,12 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set list $::env(ENDPOINTS)
 
-# Read one corner, as sign-off does, with the ECO's layout and parasitics
+# Read one corner, as sign-off does, with the ECO's layout and parasitics, or those of another step
+set step [expr {[info exists ::env(STEP)] ? $::env(STEP) : "eco"}]
 read_corner_libs $corner
-read_db $build/eco/icic.odb
+read_db $build/$step/icic.odb
 set ::clock_tree_built 1
-read_spef $build/eco/icic.spef
+read_spef $build/$step/icic.spef
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 

@@ -1,14 +1,21 @@
 # Hand-off views of the final layout and their checks
 
 VIEWS_DIR ?= $(BUILD)/views
+FINAL_DIR ?= $(BUILD)/final
+VIEW_STEP ?= final
 MODELS = icic_SS.lib icic_FF.lib icic_shift_SS.lib icic_shift_FF.lib
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,icic.gds icic.lef $(MODELS) icic_SS.spef icic_FF.spef \
                icic.v icic_physical.v icic_func.sdc icic_shift.sdc)
 
-.PHONY: views views-update check-views-sdc check-views-sdc-broken check-lef check-lef-broken check-liberty check-liberty-broken
+.PHONY: views view-files views-update check-views-sdc check-views-sdc-broken check-lef check-lef-broken check-liberty check-liberty-broken
 
-views: $(VIEW_FILES)
+views: view-files
+
+view-files: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
+
+# Views of one layout step, written where VIEWS_DIR says
+RUN_VIEWS_STEP = VIEW_STEP=$(VIEW_STEP) VIEWS_DIR=$(VIEWS_DIR) $(RUN_VIEWS)
 
 # Copy the contract views into views/ after the layout changes, since sign-off compares the committed ones with a rebuild
 CONTRACT_VIEWS = $(addprefix $(VIEWS_DIR)/,icic.lef $(MODELS))
@@ -19,21 +26,21 @@ views-update: $(CONTRACT_VIEWS)
 signoff-command: $(CONTRACT_VIEWS)
 
 # GDS, merged with the cells' layouts when the final layout was streamed
-$(VIEWS_DIR)/icic.gds: $(BUILD)/final/icic.gds
+$(VIEWS_DIR)/icic.gds: $(FINAL_DIR)/icic.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # Abstract and netlists
-$(VIEWS_DIR)/icic_abstract.lef $(VIEWS_DIR)/icic.v $(VIEWS_DIR)/icic_physical.v &: $(BUILD)/final/icic.def \
+$(VIEWS_DIR)/icic_abstract.lef $(VIEWS_DIR)/icic.v $(VIEWS_DIR)/icic_physical.v &: $(FINAL_DIR)/icic.def \
     flow/views.tcl flow/settings.tcl
 	mkdir -p $(VIEWS_DIR)
-	$(call logged,$(RUN_VIEWS) flow/views.tcl,$(VIEWS_DIR)/views.log)
+	$(call logged,$(RUN_VIEWS_STEP) flow/views.tcl,$(VIEWS_DIR)/views.log)
 
 $(VIEWS_DIR)/icic.lef: $(VIEWS_DIR)/icic_abstract.lef scripts/views_lef.py $(KIT)/asap7_tech_m7.lef
 	python3 scripts/views_lef.py --abstract $< --tech $(KIT)/asap7_tech_m7.lef --out $@
 
 # Parasitics of both corners: the final layout's, extracted as sign-off extracts them, with one set of rules
-$(VIEWS_DIR)/icic_SS.spef $(VIEWS_DIR)/icic_FF.spef &: $(BUILD)/final/icic.spef
+$(VIEWS_DIR)/icic_SS.spef $(VIEWS_DIR)/icic_FF.spef &: $(FINAL_DIR)/icic.spef
 	mkdir -p $(VIEWS_DIR)
 	cp $< $(VIEWS_DIR)/icic_SS.spef
 	cp $< $(VIEWS_DIR)/icic_FF.spef
@@ -42,23 +49,23 @@ $(VIEWS_DIR)/icic_SS.spef $(VIEWS_DIR)/icic_FF.spef &: $(BUILD)/final/icic.spef
 # makes it pessimistic where the writer's ideal clock pin reads better than sign-off. The functional models keep
 # their names without the mode.
 define timing_model
-$(call logged,MODE=$(1) CORNER=$(2) $(RUN_VIEWS) flow/views_timing.tcl,$(VIEWS_DIR)/timing_$(3).log)
+$(call logged,MODE=$(1) CORNER=$(2) $(RUN_VIEWS_STEP) flow/views_timing.tcl,$(VIEWS_DIR)/timing_$(3).log)
 grep "^views" $(VIEWS_DIR)/timing_$(3).log
 python3 scripts/views_guard.py --mode $(1) --corner $(2) --model $(VIEWS_DIR)/icic_$(3)_unguarded.lib --out $@
 endef
 
-$(VIEWS_DIR)/icic_%.lib: $(VIEWS_DIR)/icic_%.spef $(BUILD)/final/icic.def flow/views_timing.tcl flow/settings.tcl \
+$(VIEWS_DIR)/icic_%.lib: $(VIEWS_DIR)/icic_%.spef $(FINAL_DIR)/icic.def flow/views_timing.tcl flow/settings.tcl \
     constraints/func.sdc scripts/views_guard.py
 	$(call timing_model,func,$*,$*)
 
-$(VIEWS_DIR)/icic_shift_%.lib: $(VIEWS_DIR)/icic_%.spef $(BUILD)/final/icic.def flow/views_timing.tcl \
+$(VIEWS_DIR)/icic_shift_%.lib: $(VIEWS_DIR)/icic_%.spef $(FINAL_DIR)/icic.def flow/views_timing.tcl \
     flow/settings.tcl constraints/shift.sdc scripts/views_guard.py
 	$(call timing_model,shift,$*,shift_$*)
 
 # Constraints of each mode, written flat on the slow corner's parasitics
 $(VIEWS_DIR)/icic_func.sdc $(VIEWS_DIR)/icic_shift.sdc: $(VIEWS_DIR)/icic_%.sdc: $(VIEWS_DIR)/icic_SS.spef \
     flow/views_sdc.tcl constraints/%.sdc
-	$(call logged,MODE=$* $(RUN_VIEWS) flow/views_sdc.tcl,$(VIEWS_DIR)/sdc_$*.log)
+	$(call logged,MODE=$* $(RUN_VIEWS_STEP) flow/views_sdc.tcl,$(VIEWS_DIR)/sdc_$*.log)
 	python3 scripts/check_sdc_flat.py $@ || { rm -f $@; exit 1; }
 
 # Check that the flat constraints leave nothing to a helper or a variable
@@ -78,13 +85,13 @@ check-views-sdc-broken: $(VIEWS_DIR)/icic_func.sdc
 	@echo "PASS: the flat constraint check fails on both broken copies"
 
 # Check the abstract against the final layout
-CHECK_LEF = python3 scripts/check_lef.py --def $(BUILD)/final/icic.def
+CHECK_LEF = python3 scripts/check_lef.py --def $(FINAL_DIR)/icic.def
 
-check-lef: $(VIEWS_DIR)/icic.lef $(BUILD)/final/icic.def
+check-lef: $(VIEWS_DIR)/icic.lef $(FINAL_DIR)/icic.def
 	$(CHECK_LEF) --lef $<
 
 # The same check must fail on a copy with a signal pin on the wrong layer, and on one with a supply pin on M8
-check-lef-broken: $(VIEWS_DIR)/icic.lef $(BUILD)/final/icic.def
+check-lef-broken: $(VIEWS_DIR)/icic.lef $(FINAL_DIR)/icic.def
 	mkdir -p $(VIEWS_DIR)/broken
 	sed -e '0,/LAYER M5 ;/s//LAYER M6 ;/' $< > $(VIEWS_DIR)/broken/moved_pin.lef
 	if $(CHECK_LEF) --lef $(VIEWS_DIR)/broken/moved_pin.lef > $(VIEWS_DIR)/broken/moved_pin.log; then \
