@@ -197,7 +197,7 @@ proc net_of {name_or_net} {
   return $name_or_net
 }
 
-# Rewire, noting the nets that lose a pin, which are routed again, and those that only gain one
+# Rewire, noting the nets that lose a pin and those that only gain one
 set new_nets {}
 set losing {}
 set gaining {}
@@ -238,7 +238,7 @@ dict for {name net} $losing {
 }
 puts "fix: [dict size $taken] spare cells taken, [llength $new_nets] new nets"
 puts "fix: [dict size $losing] nets lose a pin and are routed again: [lsort [dict keys $losing]]"
-puts "fix: [dict size $gaining] nets gain a pin and keep their wires: [lsort [dict keys $gaining]]"
+puts "fix: [dict size $gaining] nets gain a pin and are routed again: [lsort [dict keys $gaining]]"
 dict for {name master} $taken {
   puts "fix: taken $name $master"
 }

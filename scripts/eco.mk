@@ -5,7 +5,7 @@ FIX_SRC     := $(FIX)/src
 FIX_PATCHES := $(sort $(wildcard eco/*.patch))
 FIX_COPY    := rtl tb tests model tools design.json
 
-.PHONY: fix-src
+.PHONY: fix-src test-fix
 
 # Copy the frozen sources and apply the fix's patches to the copy
 fix-src: $(FIX_SRC)/design.json
@@ -16,6 +16,10 @@ $(FIX_SRC)/design.json: $(FIX_PATCHES) eco/design.py design.json $(shell find rt
 	cp -r $(FIX_COPY) $(FIX_SRC)/
 	for patch in $(FIX_PATCHES); do patch -d $(FIX_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 eco/design.py --design design.json --root $(FIX_SRC) --out $(FIX_SRC)/design.json
+
+# Sign-off's source checks on the patched copy: the lock, the design and every run of the patched bench
+test-fix: $(FIX_SRC)/design.json
+	signoff run signoff/icic_eco1.toml -D build=$(BUILD) --only lock,design,bench --out $(FIX)/signoff_test -j 8
 
 # RTL of the patched copy, in the order of its design description
 FIX_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FIX_SRC)/design.json"))["files"]))')
