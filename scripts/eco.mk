@@ -132,3 +132,12 @@ signoff-fix-checks: $(FIX)/final/icic.gds $(FIX)/final/icic.spef
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL: own checks on the fix:$$failed"; exit 1; fi; \
 	echo "PASS: own checks on the fix's layout"
+
+# Picture of the fix for runs/: the spares it takes and its new wires over the register file gap
+FIX_PICTURE ?= runs/fix.png
+
+.PHONY: fix-picture
+
+fix-picture: $(FIX)/final/icic.def $(BUILD)/final/icic.def scripts/fix_picture.py
+	python3 scripts/fix_picture.py --def $(FIX)/final/icic.def --old $(BUILD)/final/icic.def --lef $(PICTURE_LEFS) \
+	  --out $(FIX_PICTURE)
