@@ -276,7 +276,7 @@
    // write the case set and apply it at a time when no symbol can start
    task automatic program_set(input int constellation_value, input int iterations_value);
      xfer_count = 0;
-@@ -1144,6 +1290,119 @@
+@@ -1144,6 +1290,122 @@
  
    // case runs
  
@@ -374,7 +374,10 @@
 +    wait_frame_end(0, "SYMBOL_DONE of symbol 0");
 +    symbol_done_burst(0, 1, 48, "frame of symbol 0");
 +
-+    // raise and lower its enable with the event set
++    // Raise and lower its enable with the event set. OVERRUN holds irq high until its enable is
++    // lowered, so lower that first.
++    ahb_write(REG_IRQ_ENABLE, 0);
++    expect_irq(1'b0, "irq with no event enabled");
 +    ahb_write(REG_IRQ_ENABLE, EVENT_SYMBOL_DONE);
 +    expect_irq(1'b1, "irq once SYMBOL_DONE is enabled while set");
 +    ahb_write(REG_IRQ_ENABLE, 0);
@@ -396,7 +399,7 @@
    task automatic case_scenario();
      logic [31:0] value;
  
-@@ -1195,7 +1454,18 @@
+@@ -1195,7 +1457,18 @@
        end
        read_all_registers(32'((iterations << 4) | constellation), STATUS_CORE_RESET | STATUS_PENDING,
                           "registers in reset A");
@@ -416,7 +419,7 @@
  
        // let symbols 2 and 3 out before 4 goes in
        flush_after_symbol(3);
-@@ -1204,6 +1474,17 @@
+@@ -1204,6 +1477,17 @@
        end
        expect_register(REG_STATUS, 0, '1, "STATUS with symbols 2 and 3 out");
  
@@ -434,7 +437,7 @@
        // apply with the core idle, which must stay pending until symbol 4 is processed
        ahb_write(REG_COMMAND, COMMAND_APPLY, -1);
        hold_pending(100, "apply between streams");
-@@ -1238,8 +1519,29 @@
+@@ -1238,8 +1522,29 @@
                         path_offset, path_offer));
        end
        wait_status(STATUS_CORE_RESET, STATUS_CORE_RESET, 50, "STATUS.CORE_RESET during reset B");
@@ -465,7 +468,7 @@
      end else if (test_name == "fab_reset") begin
        // Pulse the fabric reset while symbol 0 is processed, list 1 is complete and symbol 2 has not
        // started. A stray stream boundary after the reset would then cut symbol 1 from list 2.
-@@ -1282,6 +1584,7 @@
+@@ -1282,6 +1587,7 @@
        end
        note($sformatf("set rewritten and applied by sample %0d of symbol 1", sample_offset));
        flush_after_symbol(2);
@@ -473,7 +476,7 @@
      end else if (test_name == "flush") begin
        // end stream A at symbol 3 and start stream B at symbol 4
        flush_after_symbol(3);
-@@ -1326,6 +1629,10 @@
+@@ -1326,6 +1632,10 @@
        end
      end
  
@@ -484,7 +487,7 @@
      // wait for every frame, then a quiet tail
      while (frames_checked < frames_needed) begin
        @(negedge ck_fab);
-@@ -1363,8 +1670,9 @@
+@@ -1363,8 +1673,9 @@
      if (test_name == "core_reset" && (value & EVENT_FRAME_CUT) == 0) begin
        fail($sformatf("EVENTS %h: FRAME_CUT not set after the core resets", value));
      end
@@ -496,7 +499,7 @@
      ahb_read(REG_SYMBOLS, value);
      note($sformatf("SYMBOLS %0d", value));
      if (test_name != "core_reset" && test_name != "fab_reset" && value != 32'(frames_checked)) begin
-@@ -1386,7 +1694,7 @@
+@@ -1386,7 +1697,7 @@
  
    task automatic registers_scenario();
      logic [11:0] rw_address [4] = '{REG_CONFIG, REG_CARRIERS, REG_PERIOD, REG_IRQ_ENABLE};
@@ -505,7 +508,7 @@
      logic [31:0] rw_reset   [4] = '{CONFIG_RESET, CARRIERS_RESET, PERIOD_RESET, 32'h0};
      logic [31:0] patterns   [4] = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
      logic [11:0] unmapped   [4] = '{12'h024, 12'h040, 12'h400, 12'hFFC};
-@@ -1469,12 +1777,21 @@
+@@ -1469,12 +1780,21 @@
      xfer_add(1'b1, REG_IRQ_ENABLE, 32'h0000_0000);
      xfer_add(1'b1, REG_IRQ_ENABLE, 32'h0000_0000);
      xfer_add(1'b0, REG_IRQ_ENABLE, '0, 1);
@@ -527,7 +530,7 @@
      for (int r = 0; r < 4; r++) begin
        ahb_write(rw_address[r], rw_reset[r]);
      end
-@@ -1508,7 +1825,7 @@
+@@ -1508,7 +1828,7 @@
      wait_status(STATUS_BUSY, 0, 50, "both applies acknowledged");
  
      // raise FRAMING and OVERFLOW with an early smp_last and a list of 257 entries
@@ -536,7 +539,7 @@
      expect_register(REG_EVENTS, 0, '1, "EVENTS after clearing");
      streams_on = 1'b1;
      wait_events(EVENT_FRAMING | EVENT_OVERFLOW, 400, "early smp_last and long list");
-@@ -1519,8 +1836,10 @@
+@@ -1519,8 +1839,10 @@
      // follow irq through IRQ_ENABLE and single-bit clears
      ahb_write(REG_IRQ_ENABLE, EVENT_OVERRUN | EVENT_FRAME_CUT);
      expect_irq(1'b0, "irq with OVERRUN and FRAME_CUT enabled");
@@ -548,7 +551,7 @@
      ahb_write(REG_IRQ_ENABLE, EVENT_OVERRUN);
      expect_irq(1'b0, "irq with only OVERRUN enabled");
      ahb_write(REG_IRQ_ENABLE, EVENT_FRAMING);
-@@ -1542,7 +1861,7 @@
+@@ -1542,7 +1864,7 @@
  
      // enable every event, so that irq rises with FRAME_CUT
      events_exact = 1'b0;
@@ -557,7 +560,7 @@
  
      // close an open request with a core reset, with STATUS read in every cycle around the assertion
      ahb_write(REG_COMMAND, COMMAND_APPLY, 0);
-@@ -1581,7 +1900,7 @@
+@@ -1581,7 +1903,7 @@
      ahb_write(REG_EVENTS, EVENT_FRAME_CUT);
      expect_irq(1'b0, "irq after clearing FRAME_CUT");
      events_exact = 1'b1;
