@@ -163,10 +163,15 @@ normally.
 
 A fabric reset clears every event, SYMBOL_DONE included, and every enable, so ``irq`` is low from the
 first ``ck_fab`` edge of the reset and a read in the first cycle after the release returns 0 from
-EVENTS and IRQ_ENABLE. A core reset alone leaves SYMBOL_DONE and IRQ_ENABLE as they are. The
-register file takes no event word from the core while either side is in reset or has not yet seen
-the other side leave reset, so SYMBOL_DONE is set again only by a symbol that the core completes
-after the reset.
+EVENTS and IRQ_ENABLE. The core keeps counting the symbols that leave during a fabric reset, and
+the first event word after it carries their count, so SYMBOLS then advances by that count and
+SYMBOL_DONE is set once. An event word that the core has sent and the register file has not taken
+when either reset asserts is lost.
+
+A core reset alone leaves SYMBOL_DONE and IRQ_ENABLE as they are. The register file takes no event
+word from the core while the core is in reset or has not yet been seen to leave it, and the symbols
+that the reset cuts are not counted, so SYMBOL_DONE is set again only by a symbol that the core
+completes after the reset.
 
 Registers
 ---------

@@ -17,9 +17,11 @@ $(FIX_SRC)/design.json: $(FIX_PATCHES) eco/design.py design.json $(shell find rt
 	for patch in $(FIX_PATCHES); do patch -d $(FIX_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 eco/design.py --design design.json --root $(FIX_SRC) --out $(FIX_SRC)/design.json
 
-# Sign-off's source checks on the patched copy: the lock, the design and every run of the patched bench
+# Sign-off's source checks on the patched copy (the lock, the design and every run of the patched bench), and the
+# patched register file unit bench
 test-fix: $(FIX_SRC)/design.json
 	signoff run signoff/icic_eco1.toml -D build=$(BUILD) --only lock,design,bench --out $(FIX)/signoff_test -j 8
+	BUILD_DIR=$(abspath $(FIX))/units/regfile sh $(FIX_SRC)/tests/units/regfile/run.sh
 
 # RTL of the patched copy, in the order of its design description
 FIX_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FIX_SRC)/design.json"))["files"]))')
