@@ -10,7 +10,12 @@ read data while a clock is stopped, the first access after reset, scan shift and
 reset check, and found no fault there. The spare cells and decap of release 1.2 were reviewed the
 same way, from the change's plan and the specification, by a reviewer who worked a register file fix,
 a fix in a unit at 1.4 GHz, the tree, the repairs, the checks, density, power and drop through it.
-That review added DR-29 to DR-38.
+That review added DR-29 to DR-38. The first metal fix of release 1.3 was reviewed the same way from its
+change plan (``runs/metal_fix.rst``) and the interface specification. The reviewer evaluated the
+new next-state logic of the fix's netlist against the patched RTL on 300,000 random states and
+worked the bench's cases, QN polarity, the scan chain, the equivalence proof, the read path at
+every address, the ``irq`` register, hold and the masks through it. That review added DR-39 to
+DR-45.
 
 Each row gives the failing case, its severity, the fix, and the test or run that covers it. Runs
 named in the last column are runs of the testbench (``+test=NAME``) unless they name a script.
@@ -302,3 +307,53 @@ named in the last column are runs of the testbench (``+test=NAME``) unless they 
      - minor
      - The middle row stands 4.32 um above the centre line.
      - ``make check-spares`` (distances); the clock tree check
+   * - DR-39
+     - The fix took write data bit 4 after the port's hold buffer, ahead of the input buffer, so the
+       new paths from ``ahb_hwdata[4]`` were shorter than the old ones: 16.1 ps of hold at FF, and the
+       port's hold need in the timing views rose from 11.7 to 22.5 ps.
+     - medium
+     - The input buffer's net has an M5 wire, so the fix keeps its tap and delays it by a spare
+       HB4xp67 of the same cluster. The worst hold of the new paths is 40.1 ps at FF.
+     - ``make fix-paths``; the Liberty check on the views of 1.3
+   * - DR-40
+     - The interface said that after a reset SYMBOL_DONE is set only by a symbol that the core
+       completes after it. After a fabric reset, a symbol counted while a lost event word was in
+       flight sets it with no symbol completed after the reset (SYMBOLS 1, EVENTS 0x10).
+     - medium
+     - The Resets section now says what each reset alone does: the word in flight is lost, and the
+       core's count of symbols since its last word, those of the fabric reset included, arrives in the
+       first word after the reset and sets SYMBOL_DONE once.
+     - ``+test=fab_reset`` (a word of two symbols); the register file unit bench
+   * - DR-41
+     - The benches of 1.2, run on the patched copy, expect ID 0x1C1C0100 and four events, so nothing
+       simulated the new bits until the bench patches existed.
+     - medium
+     - ``eco/tb.patch`` and ``eco/units.patch`` land with the fix, and ``make test`` runs both on the
+       patched copy.
+     - ``make test-fix``; sign-off's bench and gatesim on the fix
+   * - DR-42
+     - The plan said that pin B of ``gap_0_gate22`` stays tied, but it takes the old next state of
+       ``ahb_hrdata[0]``, and tying it would break bit 0.
+     - minor
+     - The sentence is withdrawn. No pin of a used spare stays tied.
+     - sign-off's equiv on the fix
+   * - DR-43
+     - The plan said that only the nets that lose a pin are routed again, while the script's log then
+       said that the nets that gain one keep their wires.
+     - minor
+     - Every net that gains or loses a pin is routed again on M2 to M4, and the log says so. None of
+       them had a wire above M4 in 1.2.
+     - ``make fix-masks``; sign-off's frozen check
+   * - DR-44
+     - The plan named ``phase_address`` to SYMBOL_DONE as the longest new path, but the event word to
+       SYMBOL_DONE (488.7 ps against the 714 ps bound) and ``ahb_haddr`` to ``ahb_hrdata[0]`` are
+       longer, and new paths also start at ports.
+     - minor
+     - The run record gives the slack of every new path from ``make fix-paths``.
+     - ``make fix-paths``
+   * - DR-45
+     - The plan's list of the set bits of ID left out bit 8.
+     - minor
+     - The list is mended. The ID term that bit 0 takes is the one of bits 18, 19, 20, 26, 27 and
+       28, which bit 8 does not share.
+     - ``+test=registers``

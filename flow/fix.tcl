@@ -86,7 +86,9 @@ set events_next  [driver [pin_net $events0 D] AO33x2*]
 set event_new    [pin_net $events_next B2]
 set write_events [pin_net [driver [pin_net $events_next A3] NAND2x1*] A]
 
-# Write data bit 4 after the port's first buffer
+# Write data bit 4 after the port's first buffer, which is a hold buffer ahead of the input buffer. Behind the
+# input buffer the net has an M5 wire, which a reroute on M2 to M4 would change, so the fix takes the net ahead
+# of it and delays it by a spare hold cell instead, to keep the port's hold need that of 1.2.
 set port_net [$block findNet {ahb_hwdata[4]}]
 set port_loads [lmap iterm [$port_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
 if {[llength $port_loads] != 1} {
@@ -138,13 +140,14 @@ set connections [list \
   gap_0_gate16 A  fix_count_34    gap_0_gate16 B  fix_count_56    gap_0_gate16 Y  fix_count_36 \
   gap_0_gate19 A1 $event_new      gap_0_gate19 A2 fix_count_36 \
   gap_0_gate19 B1 $event_new      gap_0_gate19 B2 fix_count_78    gap_0_gate19 Y  fix_done_set \
-  gap_0_gate14 A  $write_events   gap_0_gate14 B  $wdata4         gap_0_gate14 Y  fix_done_clear \
+  gap_0_gate26 A  $wdata4        gap_0_gate26 Y  fix_wdata4 \
+  gap_0_gate14 A  $write_events   gap_0_gate14 B  fix_wdata4      gap_0_gate14 Y  fix_done_clear \
   gap_0_gate11 A  $done_n         gap_0_gate11 B  fix_done_clear  gap_0_gate11 Y  fix_done_hold \
   gap_0_gate20 A1 fix_reset_n     gap_0_gate20 A2 fix_done_hold \
   gap_0_gate20 B1 fix_reset_n     gap_0_gate20 B2 fix_done_set    gap_0_gate20 Y  fix_done_next \
   gap_0_register1 D fix_done_next \
   gap_0_gate12 A  $write_enable   gap_0_gate12 B  $enable_n       gap_0_gate12 Y  fix_enable_hold \
-  gap_0_gate21 A1 fix_reset_n     gap_0_gate21 A2 $write_enable   gap_0_gate21 A3 $wdata4 \
+  gap_0_gate21 A1 fix_reset_n     gap_0_gate21 A2 $write_enable   gap_0_gate21 A3 fix_wdata4 \
   gap_0_gate21 B1 fix_reset_n     gap_0_gate21 B2 fix_enable_hold gap_0_gate21 Y  fix_enable_next \
   gap_1_register0 D fix_enable_next \
   gap_0_gate13 A  $done_n         gap_0_gate13 B  $enable_n       gap_0_gate13 Y  fix_irq_both \

@@ -32,7 +32,8 @@ Net in the plan        Found as                                         Function
 ``write_events``       pin A of the NAND2 at pin A3 of the AO33 at      write of EVENTS in its data
                        ``events[0]``'s D                                phase
 ``event_new``          pin B2 of that AO33                              event word taken this cycle
-``wdata4``             output of the buffer on port ``ahb_hwdata[4]``   write data bit 4
+``wdata4``             output of the hold buffer on port                write data bit 4
+                       ``ahb_hwdata[4]``, ahead of its input buffer
 ``word_n(3..8)``       QN of ``u_core_link.event_word[3]`` to ``[8]``   symbol count bits, inverted
 ``not_events_read``    pin B1 of the OA332 that reads ``events[0]``'s   read address is not EVENTS
                        QN at pin B2
@@ -61,12 +62,14 @@ Cell            Master    Inputs                                              Ou
 ``gap_0_gate16``  OR2     ``fix_count_34``, ``fix_count_56``                  ``fix_count_36``
 ``gap_0_gate19``  AO22    ``event_new`` & ``fix_count_36`` |                  ``fix_done_set``
                           ``event_new`` & ``fix_count_78``
-``gap_0_gate14``  AND2    ``write_events``, ``wdata4``                        ``fix_done_clear``
+``gap_0_gate26``  HB4     ``wdata4``                                          ``fix_wdata4``, hold delay
+``gap_0_gate14``  AND2    ``write_events``, ``fix_wdata4``                    ``fix_done_clear``
 ``gap_0_gate11``  NOR2    QN of ``done``, ``fix_done_clear``                  ``fix_done_hold``
 ``gap_0_gate20``  AO22    ``fix_reset_n`` & ``fix_done_hold`` |               D of ``done``
                           ``fix_reset_n`` & ``fix_done_set``
 ``gap_0_gate12``  NOR2    ``write_enable``, QN of ``enable``                  ``fix_enable_hold``
-``gap_0_gate21``  AO32    ``fix_reset_n`` & ``write_enable`` & ``wdata4`` |   D of ``enable``
+``gap_0_gate21``  AO32    ``fix_reset_n`` & ``write_enable`` &               D of ``enable``
+                          ``fix_wdata4`` |
                           ``fix_reset_n`` & ``fix_enable_hold``
 ``gap_0_gate13``  NOR2    QN of ``done``, QN of ``enable``                    ``fix_irq_both``
 ``gap_0_gate17``  AO21    ``fix_reset_n`` & ``fix_irq_both`` | ``irq_next``   D of ``u_regfile.irq``
@@ -80,7 +83,7 @@ Cell            Master    Inputs                                              Ou
 ``gap_0_gate4``   INVx2   ``fix_not_rdata0``                                  D of ``ahb_hrdata[0]``
 ==============  ========  ==================================================  ========================
 
-So the fix takes 19 gates and 2 registers of 1,008 spares. In the terms of the RTL:
+So the fix takes 20 gates and 2 registers of 1,008 spares. In the terms of the RTL:
 
 * ``done`` takes ``~reset & (done & ~(write_events & wdata4) | event_new & (|event_word[8:3]))``, the
   RTL's EVENTS[4], with the set winning over a clear in the same cycle.
@@ -91,14 +94,14 @@ So the fix takes 19 gates and 2 registers of 1,008 spares. In the terms of the R
 * Bit 4 of the read data gains ``done`` at the EVENTS address and ``enable`` at the IRQ_ENABLE
   address, through the inverted read value of 1.2, whose other terms (SYMBOLS, CONFIG, PERIOD) stay,
   while FIRST enters the same OA332 through its other pins.
-* Bit 0 of the read data register gains the ID term that the set bits of ID (18, 19, 20, 26, 27,
-  28) already take, so ID reads 0x1C1C0101.
+* Bit 0 of the read data register gains the ID term that bits 18, 19, 20, 26, 27 and 28 of ID
+  already take (bit 8, also set, takes another), so ID reads 0x1C1C0101.
 
 Nets cut from the tie nets: every pin named above as a spare's input or D leaves
-``spare_gap_0_low0``, ``spare_gap_0_low1`` or ``spare_gap_1_low0``; pin B of ``gap_0_gate22`` is the
-only used pin that stays tied, since the AOI21 serves as a NOR2. Outputs of the used spares were
+``spare_gap_0_low0``, ``spare_gap_0_low1`` or ``spare_gap_1_low0``, and no pin of a used spare stays
+tied. Outputs of the used spares were
 open and now drive the new ``fix_*`` nets. Nets joined: ``reset``, ``event_new``, ``write_events``,
-``write_enable``, ``wdata4``, ``word_n(3..8)``, ``not_events_read``, ``not_enable_read``,
+``write_enable``, ``wdata4`` (through ``gap_0_gate26``), ``word_n(3..8)``, ``not_events_read``, ``not_enable_read``,
 ``id_read`` and the QN nets of ``done`` and ``enable`` each gain loads. ``irq_next``, ``not_read4``
 and ``rdata0_next`` lose their old load (the ``irq`` register's D, pins A2 and A3 of the OA332, the
 D of ``ahb_hrdata[0]``) and gain a spare's input instead. No cell is added, removed, moved or
@@ -110,17 +113,15 @@ as in 1.2. In capture they now take the functional next state instead of 0. Both
 ``ck_fab`` tree, not behind the settings clock gate, so IRQ_ENABLE[4] holds its value through its
 next-state logic.
 
-Paths. Every new path runs from a ``ck_fab`` register or from the event word to a ``ck_fab``
-register. The event word is a ``ck_core`` register that the register file takes only after the
-synchronized event toggle, and its paths to ``ck_fab`` are held to 714 ps with no hold check by the
-existing constraint on ``u_core_link.event_word*``, which also covers the new paths through
-``gap_0_gate8`` to ``gap_0_gate10``. The longest new path (``phase_address`` through the EVENTS
-decode, ``gap_0_gate14``, ``gap_0_gate11`` and ``gap_0_gate20`` to ``done``) has about four
-gates and 60 um of wire, against 2857 ps. The shortest are ``done`` through ``gap_0_gate11`` and
-``gap_0_gate20`` back to itself, and ``done`` and ``enable`` through ``gap_0_gate13`` and
-``gap_0_gate17`` to ``irq``, two SLVT gates and a few um of wire, which have to hold at FF against
-10 ps of uncertainty and the skew between the ``ck_fab`` leaves 5 and 8 and that of ``irq``. The
-slack of each new path at SS and FF is in the results below.
+Paths. The new paths start at ``ck_fab`` registers, at the AHB ports and ``rst_fab_n``, and at
+the event word, and end at ``done``, ``enable``, ``irq``, ``ahb_hrdata[0]`` and ``ahb_hrdata[4]``.
+The event word is a ``ck_core`` register that the register file takes only after the synchronized
+event toggle, and its paths to ``ck_fab`` are held to 714 ps with no hold check by the existing
+constraint on ``u_core_link.event_word*``, which also covers the new paths through
+``gap_0_gate8`` to ``gap_0_gate10``. All other new paths have the 2857 ps of ``ck_fab``. The tap on
+``ahb_hwdata[4]`` lies ahead of the port's input buffer, whose net has an M5 wire, so a spare hold
+cell delays it and the port keeps the hold need of 1.2. The slack of each new path at SS and FF is
+in the results below.
 
 Masks. Every net that gains or loses a pin is routed again, on M2 to M4 with M1 at the pins, and the
 new nets too. In 1.2 none of those nets has a wire above M4, so M5 to M7 and V4 to V6 stay as they
