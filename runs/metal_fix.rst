@@ -51,37 +51,37 @@ Every cell of the fix is a spare cell of the gap clusters. SYMBOL_DONE is
 ``ck_fab`` leaves; the other ``ck_fab`` spare of ``gap_0`` and ``gap_1_register1`` have an M5 segment
 on their QN nets, which the fix would have to reroute. The gates are those of ``gap_0``:
 
-==============  ========  ==================================================  ========================
-Cell            Master    Inputs                                              Output, function
-==============  ========  ==================================================  ========================
-``gap_0_gate5``   INVx4   ``reset``                                           ``fix_reset_n``
-``gap_0_gate8``   NAND2   ``word_n(3)``, ``word_n(4)``                        ``fix_count_34``, bit 3
-                                                                              or 4 set
-``gap_0_gate9``   NAND2   ``word_n(5)``, ``word_n(6)``                        ``fix_count_56``
-``gap_0_gate10``  NAND2   ``word_n(7)``, ``word_n(8)``                        ``fix_count_78``
-``gap_0_gate16``  OR2     ``fix_count_34``, ``fix_count_56``                  ``fix_count_36``
-``gap_0_gate19``  AO22    ``event_new`` & ``fix_count_36`` |                  ``fix_done_set``
+================  ======  ====================================================  ==========================
+Cell              Master  Inputs                                                Output, function
+================  ======  ====================================================  ==========================
+``gap_0_gate5``   INVx4   ``reset``                                             ``fix_reset_n``
+``gap_0_gate8``   NAND2   ``word_n(3)``, ``word_n(4)``                          ``fix_count_34``, bit 3
+                                                                                or 4 set
+``gap_0_gate9``   NAND2   ``word_n(5)``, ``word_n(6)``                          ``fix_count_56``
+``gap_0_gate10``  NAND2   ``word_n(7)``, ``word_n(8)``                          ``fix_count_78``
+``gap_0_gate16``  OR2     ``fix_count_34``, ``fix_count_56``                    ``fix_count_36``
+``gap_0_gate19``  AO22    ``event_new`` & ``fix_count_36`` |                    ``fix_done_set``
                           ``event_new`` & ``fix_count_78``
-``gap_0_gate26``  HB4     ``wdata4``                                          ``fix_wdata4``, hold delay
-``gap_0_gate14``  AND2    ``write_events``, ``fix_wdata4``                    ``fix_done_clear``
-``gap_0_gate11``  NOR2    QN of ``done``, ``fix_done_clear``                  ``fix_done_hold``
-``gap_0_gate20``  AO22    ``fix_reset_n`` & ``fix_done_hold`` |               D of ``done``
+``gap_0_gate26``  HB4     ``wdata4``                                            ``fix_wdata4``, hold delay
+``gap_0_gate14``  AND2    ``write_events``, ``fix_wdata4``                      ``fix_done_clear``
+``gap_0_gate11``  NOR2    QN of ``done``, ``fix_done_clear``                    ``fix_done_hold``
+``gap_0_gate20``  AO22    ``fix_reset_n`` & ``fix_done_hold`` |                 D of ``done``
                           ``fix_reset_n`` & ``fix_done_set``
-``gap_0_gate12``  NOR2    ``write_enable``, QN of ``enable``                  ``fix_enable_hold``
-``gap_0_gate21``  AO32    ``fix_reset_n`` & ``write_enable`` &               D of ``enable``
+``gap_0_gate12``  NOR2    ``write_enable``, QN of ``enable``                    ``fix_enable_hold``
+``gap_0_gate21``  AO32    ``fix_reset_n`` & ``write_enable`` &               D  of ``enable``
                           ``fix_wdata4`` |
                           ``fix_reset_n`` & ``fix_enable_hold``
-``gap_0_gate13``  NOR2    QN of ``done``, QN of ``enable``                    ``fix_irq_both``
-``gap_0_gate17``  AO21    ``fix_reset_n`` & ``fix_irq_both`` | ``irq_next``   D of ``u_regfile.irq``
-``gap_0_gate18``  AO21    ``not_events_read`` (both A pins) | QN of ``done``  ``fix_done_unread``
-``gap_0_gate23``  OAI21   not ((``not_enable_read`` | QN of ``enable``) &     ``fix_read4_set``
+``gap_0_gate13``  NOR2    QN of ``done``, QN of ``enable``                      ``fix_irq_both``
+``gap_0_gate17``  AO21    ``fix_reset_n`` & ``fix_irq_both`` | ``irq_next``     D of ``u_regfile.irq``
+``gap_0_gate18``  AO21    ``not_events_read`` (both A pins) | QN of ``done``    ``fix_done_unread``
+``gap_0_gate23``  OAI21   not ((``not_enable_read`` | QN of ``enable``) &       ``fix_read4_set``
                           ``fix_done_unread``)
-``gap_0_gate3``   INVx2   ``fix_read4_set``                                   ``fix_read4_clear``
-``gap_0_gate15``  AND2    ``not_read4``, ``fix_read4_clear``                  A2 and A3 of the OA332
-                                                                              at ``ahb_hrdata[4]``
-``gap_0_gate22``  AOI21   not (``id_read`` (both A pins) | ``rdata0_next``)   ``fix_not_rdata0``
-``gap_0_gate4``   INVx2   ``fix_not_rdata0``                                  D of ``ahb_hrdata[0]``
-==============  ========  ==================================================  ========================
+``gap_0_gate3``   INVx2   ``fix_read4_set``                                     ``fix_read4_clear``
+``gap_0_gate15``  AND2    ``not_read4``, ``fix_read4_clear``                    A2 and A3 of the OA332
+                                                                                at ``ahb_hrdata[4]``
+``gap_0_gate22``  AOI21   not (``id_read`` (both A pins) | ``rdata0_next``)     ``fix_not_rdata0``
+``gap_0_gate4``   INVx2   ``fix_not_rdata0``                                    D of ``ahb_hrdata[0]``
+================  ======  ====================================================  ==========================
 
 So the fix takes 20 gates and 2 registers of 1,008 spares. In the terms of the RTL:
 
