@@ -238,6 +238,39 @@ for a register in a gated unit and the delay of a trip to a cluster. Two things 
 layers: a new crossing between the clocks, because every spare register is a scan flop in a chain,
 and a change of any cell's threshold.
 
+Metal revision 1.3
+------------------
+
+Release 1.3 is the block's first metal revision. It adds SYMBOL_DONE (EVENTS[4]) and its enable
+(IRQ_ENABLE[4]), and ID reads 0x1C1C0101, whose low byte is the metal revision (0x00 in release 1.2
+and earlier). The base layers are those of release 1.2, cell for cell, and so are the outline, the
+ports, the pins and their order, and the masks of M5 to M7 and V4 to V6. Only M2 to M4 and V1 to V3
+change, so a chip built with 1.2's base masks takes 1.3 by a new set of those six masks. The
+comparison of the GDS of 1.2 and 1.3 layer by layer (``make fix-masks``) gives the masks that changed,
+and the run record ``runs/metal_fix.rst`` gives its report. M1 shows no change: the fix's M1 shapes at
+the spare cells' pins lie inside shapes that 1.2 already has.
+
+The abstract LEF of 1.3 equals that of 1.2. Its Liberty models differ from those of 1.2 on the
+register port, because the fix lengthens the read path of ``ahb_hrdata[0]`` and ``ahb_hrdata[4]``
+and adds loads to some inputs, so time the SoC with the models of 1.3 (``views/icic_eco1_*.lib``,
+written by ``make views`` into ``build/fix/views/``). ``views/icic_*.lib`` stay those of 1.2.
+
+The fix takes 22 spare cells, all in the two lowest gap clusters, which leaves 986:
+
+==============  ==========  ==========  ===============  ===============
+Cluster         Gates used  Gates left  Registers used   Registers left
+==============  ==========  ==========  ===============  ===============
+``gap_0``       20          5           1 (``ck_fab``)   2
+``gap_1``       0           25          1 (``ck_fab``)   2
+``gap_2``       0           25          0                3
+``band_C_R``    0           26 each     0                2 each
+All 36          20          913         2                73
+==============  ==========  ==========  ===============  ===============
+
+``gap_0`` keeps a BUFx2, a BUFx4, an XOR2, an XNOR2, an HB4xp67, one ``ck_fab`` register and one
+``ck_core`` register, so a second fix in the register file should start from ``gap_1``.
+``make fix-spares`` lists the spares that a layout uses.
+
 Estimates
 ---------
 

@@ -455,6 +455,27 @@ The cell count stays below the limit of 164,000 cells. Decap leakage is below 1 
 registers add about 0.14 mW of clock power. The decap does not change the static drop that sign-off
 judges.
 
+First metal fix
+---------------
+
+Release 1.3 adds the SYMBOL_DONE event and its enable to the register file, as the interface
+specification gives them, in M1 to M4 alone. The base layers, the outline, the pins and the upper
+masks (M5 to M7 and V4 to V6) are those of release 1.2. The frozen RTL of 1.2 stays in ``rtl/``,
+and the change is a patch in ``eco/`` that ``make`` applies to a copy, with the patched bench and
+unit bench beside it. ``flow/fix.tcl`` makes the change on the routed database of 1.2, as ``make``
+rebuilds it. It finds every net it needs by query from the register file's registers, its ports
+and the pins of the cells that those drive, takes 20 gates and two registers of the two lowest gap
+clusters, and routes each net that gains or loses a pin again on M2 to M4.
+
+SYMBOL_DONE and its enable are two ``ck_fab`` spare registers on the free clock. The enable holds its
+value through its next-state logic, which equals the RTL's register behind the settings clock gate,
+because that gate is open whenever the reset or a write is. Both registers stay in their scan chain
+as placed. The read data of bit 4 gains the two new registers at their addresses, bit 0 gains the ID
+term that bits 18 to 20 and 26 to 28 take, and ``irq`` gains the new pair. A spare hold
+cell delays the fix's tap on ``ahb_hwdata[4]``, so that the port's hold need stays that of 1.2. The
+fix's final netlist is proved equal to a synthesis of the patched RTL. The change plan, its review
+(DR-39 to DR-45) and the runs are in ``runs/metal_fix.rst``.
+
 Sign-off
 --------
 
