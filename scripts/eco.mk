@@ -143,3 +143,16 @@ FIX_PICTURE ?= runs/fix.png
 fix-picture: $(FIX)/final/icic.def $(BUILD)/final/icic.def scripts/fix_picture.py
 	python3 scripts/fix_picture.py --def $(FIX)/final/icic.def --old $(BUILD)/final/icic.def --lef $(PICTURE_LEFS) \
 	  --out $(FIX_PICTURE)
+
+# Sign-off's DRC judges a draw of the die's windows: list those that hold the fix's new wires and whether the
+# release run, or a run of another draw, judged them
+FIX_DRC_RUNS ?= $(FIX_SIGNOFF_DIR) $(wildcard $(FIX)/signoff_drc_*)
+
+.PHONY: fix-drc-seed fix-drc-windows
+
+fix-drc-seed: $(FIX)/final/icic.gds
+	signoff run signoff/icic_eco1.toml -D build=$(BUILD) --only drc --seed $(SEED) --out $(FIX)/signoff_drc_$(SEED) \
+	  -j $(SIGNOFF_JOBS)
+
+fix-drc-windows: $(FIX)/final/icic.def $(BUILD)/final/icic.def scripts/drc_windows.py
+	python3 scripts/drc_windows.py --old $(BUILD)/final/icic.def --new $(FIX)/final/icic.def --signoff $(FIX_DRC_RUNS)

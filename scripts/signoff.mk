@@ -7,11 +7,35 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-command signoff-lvs signoff-checks flow-gate
 
 # Run the command and the project's checks on 1.2's layout and on the metal fix of 1.3, each even when another
-# fails, and fail if any failed
-signoff:
+# fails, and fail if any failed. The two levels run side by side, each on SIGNOFF_JOBS threads, because one
+# level's run took under 24 GB of this machine's 48 GB. SIGNOFF_SIDE_BY_SIDE=0 runs them one after the other.
+SIGNOFF_SIDE_BY_SIDE ?= 1
+
+signoff: $(BUILD)/final/icic.gds
+	$(MAKE) --no-print-directory fix-gds fix-synth fix-src BUILD=$(BUILD)
+	status=0; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+	  $(MAKE) --no-print-directory signoff-level-fix BUILD=$(BUILD) > $(BUILD)/signoff-fix.log 2>&1 & fix=$$!; \
+	  $(MAKE) --no-print-directory signoff-level BUILD=$(BUILD) || status=1; \
+	  wait $$fix || status=1; \
+	  cat $(BUILD)/signoff-fix.log; \
+	else \
+	  $(MAKE) --no-print-directory signoff-level BUILD=$(BUILD) || status=1; \
+	  $(MAKE) --no-print-directory signoff-level-fix BUILD=$(BUILD) || status=1; \
+	fi; \
+	exit $$status
+
+.PHONY: signoff-level signoff-level-fix
+
+# One level: the command and then the project's checks, both even when the other fails
+signoff-level:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-command BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks BUILD=$(BUILD) || status=1; \
+	exit $$status
+
+signoff-level-fix:
+	status=0; \
 	$(MAKE) --no-print-directory signoff-fix-command BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory signoff-fix-checks BUILD=$(BUILD) || status=1; \
 	exit $$status
