@@ -145,3 +145,87 @@ Test plan:
   check on the fix's layout;
 * the layout gate and sign-off on the fix's layout, the ``frozen`` check among them, and sign-off's
   DRC on windows that hold the new wires.
+
+Runs
+----
+
+``make fix`` runs ``flow/fix.tcl`` on the final database of 1.2, which ``make`` rebuilds byte for
+byte from the frozen scripts. It reads the database, finds the nets above, rewires the spares,
+routes the changed nets and writes the fix's final database, DEF and netlist in about 20 seconds on
+eight threads.
+
+The first route left every net that only gained a pin with its old wires and routed the new
+branches on any layer. The detailed router then rerouted those nets anyway, and seven of them took
+M5 wires (``net96``, the fabric reset behind its input buffer, even M6), so M5 and M6 changed. With
+every touched net held to M2 to M4, the router removed the M5 wires of the four nets that had one in
+1.2 (the reset behind its buffer, the ID decode, ``ahb_hwdata[4]`` behind its input buffer and the QN
+of ``gap_0_register0``), which changes M5 too. The fix therefore takes only nets without a wire
+above M4: the reset as the ``irq`` register takes it, inverted by a spare (``gap_0_gate5``), the ID
+term of bit 18 instead of the address decode, ``ahb_hwdata[4]`` ahead of its input buffer, and
+``gap_0_register1`` and ``gap_1_register0`` for the new bits. Its route then changes M1 to M4 alone.
+The change review then found the hold need of ``ahb_hwdata[4]`` raised by the shorter new paths
+(DR-39), and a spare HB4xp67 now delays the tap.
+
+=====================================  ===============================  ==============================
+Step                                   First route                      Final fix
+=====================================  ===============================  ==============================
+Spares taken                           21                               22 (with the hold cell)
+Nets changed                           40, 7 of them with new M5        43, none above M4
+                                       or M6 wires
+Worst setup of the new paths, SS       488.7 ps                         489.5 ps
+Worst hold of the new paths, FF        16.1 ps                          40.1 ps
+Router violations                      0                                0
+=====================================  ===============================  ==============================
+
+Results
+-------
+
+The figures below come from the working build of the fix at the commit that added the hold cell and
+from the sign-off runs named. ``make fix-paths`` times every path through each of the 20 new nets on
+the fix's extracted wires, in the functional mode at both corners. The worst of them:
+
+=================================  ======  ==========  =========  ==============================================
+New net                            Corner  Setup (ps)  Hold (ps)  Worst setup path
+=================================  ======  ==========  =========  ==============================================
+``fix_count_78`` to ``done``       SS      489.5       untimed    ``event_word[7]`` to ``done``, against 714 ps
+``fix_done_next``                  FF      600.1       40.1       ``event_word[7]`` to ``done``
+``fix_reset_n``                    FF      1256.1      40.1       ``rst_fab_n`` to ``enable``
+``fix_done_hold``                  FF      1258.8      42.4       ``ahb_hwdata[4]`` to ``done``
+``fix_irq_both``                   FF      2672.4      46.6       ``enable`` to ``irq``
+``fix_rdata0_next``                SS      753.7       120.6      ``ahb_haddr[9]`` to ``ahb_hrdata[0]``
+``fix_not_read4``                  SS      785.6       114.5      ``ahb_haddr[9]`` to ``ahb_hrdata[4]``
+=================================  ======  ==========  =========  ==============================================
+
+Paths from the event word have no hold check, as the existing exception of that crossing says. Over
+all 20 nets the worst setup is 489.5 ps at SS and the worst hold 40.1 ps at FF, and the block's own
+worst slacks stay those of 1.2 (setup +18.1 ps at SS in the flow's timing, hold +13.8 ps at FF).
+
+The masks of 1.2 and 1.3, compared layer by layer on the GDS (``make fix-masks``):
+
+=======  ===========  ===========  ===============  =======
+Layer    1.2 shapes   1.3 shapes   XOR area (um2)   Result
+=======  ===========  ===========  ===============  =======
+M1       3,358,003    3,358,023    0                same
+M2       1,454,842    1,454,968    0.6719           changed
+M3       1,103,260    1,103,498    3.4414           changed
+M4       523,099      523,227      4.4622           changed
+M5       392,980      392,980      0                same
+M6       163,783      163,783      0                same
+M7       61,122       61,122       0                same
+V0       6,194,409    6,194,409    0                same
+V1       4,793,144    4,793,164    0.0395           changed
+V2       570,510      570,579      0.0450           changed
+V3       210,958      211,042      0.0449           changed
+V4 to 6  586,533      586,533      0                same
+=======  ===========  ===========  ===============  =======
+
+Every base layer (well, fin, gate, active, select, threshold and the cells' local layers) is the
+same. M1 gains 20 shapes, each inside an M1 shape that 1.2 already has, so its mask does not change.
+The masks that changed are M2, M3, M4, V1, V2 and V3.
+
+Sign-off's ``frozen`` check on the fix, against the final DEF of 1.2 as ``make`` rebuilds it, passed
+with cells added, removed, resized and moved all 0 and 42 nets rerouted in the first route, and
+sign-off's ``equiv`` proved the fix's netlist equal to the synthesis of the patched RTL. The
+project's own proof (``make fix-equiv``) passed in 9 s, register by register with the two spare
+registers read as ``u_regfile.events[4]`` and ``u_regfile.irq_enable[4]``, and failed with the two
+read the other way round (``make fix-equiv-broken``).
