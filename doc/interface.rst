@@ -168,7 +168,8 @@ the first event word after it carries their count, so SYMBOLS then advances by t
 SYMBOL_DONE is set once. An event word that the core has sent and the register file has not taken
 when either reset asserts is lost.
 
-A core reset alone leaves SYMBOL_DONE and IRQ_ENABLE as they are. The register file takes no event
+A core reset alone leaves SYMBOL_DONE and IRQ_ENABLE as they are, and a read in any cycle during it
+or in the first cycle after it ends returns them unchanged. The register file takes no event
 word from the core while the core is in reset or has not yet been seen to leave it, and the symbols
 that the reset cuts are not counted, so SYMBOL_DONE is set again only by a symbol that the core
 completes after the reset.

@@ -224,8 +224,10 @@ same. M1 gains 20 shapes, each inside an M1 shape that 1.2 already has, so its m
 The masks that changed are M2, M3, M4, V1, V2 and V3.
 
 Sign-off's ``frozen`` check on the fix, against the final DEF of 1.2 as ``make`` rebuilds it, passed
-with cells added, removed, resized and moved all 0 and 42 nets rerouted in the first route, and
-sign-off's ``equiv`` proved the fix's netlist equal to the synthesis of the patched RTL. The
+in the ``--record`` run of the final fix with cells added, removed, resized and moved all 0 and 43
+nets rerouted. In a logic run on the fix before the hold cell, sign-off's ``equiv`` proved the fix's
+netlist equal to the synthesis of the patched RTL, and its ``rtl``, ``crossings`` and ``structure``
+checks passed. The
 project's own proof (``make fix-equiv``) passed in 9 s, register by register with the two spare
 registers read as ``u_regfile.events[4]`` and ``u_regfile.irq_enable[4]``, and failed with the two
 read the other way round (``make fix-equiv-broken``).
