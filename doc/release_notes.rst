@@ -8,11 +8,32 @@ its record under ``runs/``.
 Release 1.3
 -----------
 
-Release 1.3 is the block's first metal revision, made in metal alone on the base layers of release
-1.2 and wired from its spare cells. It adds the SYMBOL_DONE event (EVENTS[4]) and its enable
-(IRQ_ENABLE[4]), and ID reads 0x1C1C0101. The interface document describes the new bits. Release 1.3
-is not yet signed off, and its figures will stand in the README's table once its release run has
-been made.
+Release 1.3 is the block's first metal revision, made in M2 to M4 and V1 to V3 alone on the base
+layers of release 1.2 and wired from its spare cells. It adds the SYMBOL_DONE event (EVENTS[4]) and
+its enable (IRQ_ENABLE[4]), and ID reads 0x1C1C0101, whose low byte is the metal revision. The
+interface document describes the new bits and what each reset does to them. The RTL and scripts of
+1.2 do not change: ``rtl/`` holds the RTL of 1.2, ``eco/`` the RTL change and the bench changes as
+patches that ``make`` applies to a copy, and ``flow/fix.tcl`` wires the change on the routed
+database of 1.2 as ``make`` rebuilds it. The change was reviewed before its release (DR-39 to DR-45),
+and ``runs/metal_fix.rst`` records the plan, the runs, the new paths and the masks.
+
+=============================================  ===========================================
+Item                                           Release 1.3
+=============================================  ===========================================
+Cells added, removed, resized, moved           0, 0, 0, 0 (sign-off's ``frozen``)
+Spare cells used                               22 of 1,008: 20 gates and a register of
+                                               ``gap_0``, a register of ``gap_1``
+Masks changed against 1.2                      M2, M3, M4, V1, V2, V3
+Masks held                                     every base layer, M1, M5 to M7, V0, V4 to V6
+Nets routed again                              43, on M2 to M4
+New paths, worst setup at SS, hold at FF       489.5 ps, 40.1 ps
+=============================================  ===========================================
+
+The release hands over the same files as 1.2, written from the fix's final layout into
+``build/fix/views/`` by ``make views``: the GDS, the abstract LEF (equal to that of 1.2), Liberty of
+both modes at SS and FF, SPEF, the netlists and the flat SDC. The LEF and the four Liberty files are
+committed as ``views/icic_eco1.lef`` and ``views/icic_eco1_*.lib``, beside those of 1.2. Time the
+SoC with the Liberty models of 1.3, because the fix lengthens the register port's read path.
 
 Release 1.2
 -----------
