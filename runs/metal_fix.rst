@@ -231,3 +231,51 @@ checks passed. The
 project's own proof (``make fix-equiv``) passed in 9 s, register by register with the two spare
 registers read as ``u_regfile.events[4]`` and ``u_regfile.irq_enable[4]``, and failed with the two
 read the other way round (``make fix-equiv-broken``).
+
+Release run and what went unchecked
+-----------------------------------
+
+The release run of 1.3 started from a clean clone of 3d081a8 with the default ``build/``:
+``make signoff SIGNOFF_FLAGS=--release``, which rebuilt 1.2's layout, the fix, its GDS and the
+synthesis of the patched RTL, and then ran both levels side by side on four threads each. The
+rebuilt DEF and GDS of the fix, the final DEF of 1.2 and the synthesis of the patched RTL equal those
+of the working build byte for byte. When this record was written, the run had passed every check
+that it had finished on both levels: for ``icic_eco1`` the lock, design, structure, bench (16 of 16),
+coverage, crossings, placement, frozen, grid, LVS (7 of 7), rtl, equiv, electrical, parasitics,
+slack and corners checks, and for ``icic`` the same and the exceptions, constraint, clock and macro
+checks. Its DRC, IR drop, power, gatesim and mutant checks and the project's checks in the same run
+had not finished, so release 1.3 is not signed off. The two levels side by side did not shorten the
+run: each level's DRC windows waited for the other checks of its own run, and after 80 minutes each
+level had judged fewer than 30 of its 315 windows.
+
+The project's own checks ran on the same layout in the working build (``make signoff-fix-checks``
+with the release run's sign-off folder for the timing comparisons) and all passed: SLVT 22.50%,
+clock insertion 349.8 ps and skew 34.7 ps, no shape above M7, the spare set and decap as in 1.2, 22
+spares used and 986 left, the new paths above, the masks above, the flow against sign-off from
+-7.77 to +1.33 ps over 160 endpoints, 16 chains shifting 723 bits each with the two new registers in
+chain 15, the four-state reset of the netlist, the fix's equivalence proof, the flat SDC, the LEF,
+and the Liberty models from 0.23 to 4.86 ps (shift 0.23 to 10.50 ps) below sign-off.
+
+Sign-off's DRC judges 315 of the die's 1,575 windows of 9.88 x 9.78 um, drawn by its seed. The new
+wires lie in seven windows (``make fix-drc-windows``): columns 1 and 2 of rows 0 and 1 (the register
+file and the lowest gap cluster) and column 1 of rows 2 to 4 (the wires up to ``gap_1``). The
+windows that each draw judges were read from the clipped windows that a run writes before its deck
+starts, and each such probe run was stopped there:
+
+=========  ==========================================================
+Draw       Windows with new wires that it judges
+=========  ==========================================================
+default    column 1 row 0, column 2 rows 0 and 1
+seed 1     column 1 rows 0 and 1, column 2 rows 0 and 1
+seed 11    column 1 rows 0, 1 and 2, column 2 rows 0 and 1
+seeds 2    some of column 1 rows 0 and 1 and column 2 rows 0 and 1
+to 13
+=========  ==========================================================
+
+No draw of the 14 took column 1 rows 3 and 4, which hold two vertical wires of the fix and the
+``gap_1`` register, and no DRC run with another seed was made, because a level's DRC takes over an
+hour on this machine. The next step is a DRC run with seed 11, which judges five of the seven
+windows, and more probe draws for the last two.
+
+Also unchecked: the fix's netlist in a simulation with delays, and any SoC routed to the views of
+1.3.

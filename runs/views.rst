@@ -231,7 +231,8 @@ Open items
   FF), as above.
 - For the ``rst`` inputs at SS, sign-off does not list the port's worst path, and the flat block's
   figure stands in for sign-off's.
-- The LEF carries no antenna values for the pins, and no SoC has yet routed to it.
+- The LEF carries no antenna values for the pins, because the kit's technology LEF and cell LEFs
+  hold no antenna rule and no pin antenna area. No SoC has yet routed to it.
 - The ``scan_*`` ports have no row in the functional table, since they carry no budget of their own
   in the functional mode, and ``rst_core_n`` and ``scan_en`` have no row in either mode. The shift
   models below give the scan ports their rows.
