@@ -240,11 +240,12 @@ The release run of 1.3 started from a clean clone of 3d081a8 with the default ``
 synthesis of the patched RTL, and then ran both levels side by side on four threads each. The
 rebuilt DEF and GDS of the fix, the final DEF of 1.2 and the synthesis of the patched RTL equal those
 of the working build byte for byte. When this record was written, the run had passed every check
-that it had finished on both levels: for ``icic_eco1`` the lock, design, structure, bench (16 of 16),
-coverage, crossings, placement, frozen, grid, LVS (7 of 7), rtl, equiv, electrical, parasitics,
-slack and corners checks, and for ``icic`` the same and the exceptions, constraint, clock and macro
-checks. Its DRC, IR drop, power, gatesim and mutant checks and the project's checks in the same run
-had not finished, so release 1.3 is not signed off. The two levels side by side did not shorten the
+that it had finished on both levels: the lock, design, structure, bench (16 of 16), coverage,
+crossings, placement, frozen, grid, LVS (7 of 7), rtl, equiv, electrical, parasitics, slack,
+corners, exceptions, constraint, clock, macro, power, IR drop and gatesim checks (the patched bench
+on the fix's netlist, 24 of 24). For ``icic_eco1`` the power was 156.1 mW and the static drop 1.87%
+on VDD and 1.86% on VSS, as in 1.2. Its DRC and mutant checks and the project's checks in the same
+run had not finished, so release 1.3 is not signed off. The two levels side by side did not shorten the
 run: each level's DRC windows waited for the other checks of its own run, and after 80 minutes each
 level had judged fewer than 30 of its 315 windows.
 
