@@ -246,8 +246,11 @@ corners, exceptions, constraint, clock, macro, power, IR drop and gatesim checks
 on the fix's netlist, 24 of 24). For ``icic_eco1`` the power was 156.1 mW and the static drop 1.87%
 on VDD and 1.86% on VSS, as in 1.2. Its DRC and mutant checks and the project's checks in the same
 run had not finished, so release 1.3 is not signed off. The two levels side by side did not shorten the
-run: each level's DRC windows waited for the other checks of its own run, and after 80 minutes each
-level had judged fewer than 30 of its 315 windows.
+run: each level's DRC windows waited for the other checks of its own run, and after two hours each
+level had judged about 60 of its 315 windows. The ``icic`` level, whose layout is 1.2's released one
+byte for byte, was then stopped, so that ``icic_eco1`` could go on alone, but its DRC had judged 96
+of 315 windows when this record was written, with the mutants still running. A release run of both
+levels one after the other (``SIGNOFF_SIDE_BY_SIDE=0``) is the next step.
 
 The project's own checks ran on the same layout in the working build (``make signoff-fix-checks``
 with the release run's sign-off folder for the timing comparisons) and all passed: SLVT 22.50%,
