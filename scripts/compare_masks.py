@@ -4,32 +4,16 @@
 import argparse
 import os
 import sys
-import xml.etree.ElementTree as ElementTree
 
 import klayout.db as kdb
+
+from check_gds_layers import read_layer_names
 
 
 def fail(message):
     print(f"compare_masks: {message}")
     print("FAIL masks")
     sys.exit(1)
-
-
-def read_layer_names(path):
-    # Take "NUMBER/DATATYPE@1" and "NUMBER / DATATYPE NAME PURPOSE" from each entry of the kit's map
-    names = {}
-    try:
-        root = ElementTree.parse(path).getroot()
-    except (OSError, ElementTree.ParseError) as error:
-        fail(f"cannot read the layer map {path}: {error}")
-    for entry in root.iter("properties"):
-        source = entry.findtext("source") or ""
-        words = (entry.findtext("name") or "").split()
-        if "/" not in source or len(words) < 4:
-            continue
-        layer, datatype = source.split("@")[0].split("/")
-        names[(int(layer), int(datatype))] = " ".join(words[3:])
-    return names
 
 
 def load(path, top):

@@ -6,6 +6,8 @@ import re
 
 from PIL import Image, ImageDraw
 
+from spare_picture import lef_sizes
+
 COLOURS = {
     "cell": (215, 222, 235),
     "macro": (160, 160, 160),
@@ -14,20 +16,6 @@ COLOURS = {
     "register file": (150, 190, 230),
 }
 WIRES = {"M1": (90, 90, 90), "M2": (0, 140, 60), "M3": (30, 80, 220), "M4": (170, 40, 200)}
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        master = None
-        for line in open(path):
-            match = re.match(r"MACRO (\S+)", line)
-            if match:
-                master = match.group(1)
-            match = re.match(r"\s*SIZE ([\d.]+) BY ([\d.]+)", line)
-            if match and master:
-                sizes[master] = (float(match.group(1)), float(match.group(2)))
-    return sizes
 
 
 def net_blocks(section):
