@@ -1,15 +1,16 @@
 # Full sign-off of the routed block and the project's own checks on it
 
 SIGNOFF_DIR  ?= $(BUILD)/signoff/full
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-command signoff-lvs signoff-checks flow-gate
 
 # Run the command and the project's checks on 1.2's layout and on the metal fix of 1.3, each even when another
-# fails, and fail if any failed. The two levels run side by side, each on SIGNOFF_JOBS threads, because one
-# level's run took under 24 GB of this machine's 48 GB. SIGNOFF_SIDE_BY_SIDE=0 runs them one after the other.
-SIGNOFF_SIDE_BY_SIDE ?= 1
+# fails, and fail if any failed. The two commands run one after the other on SIGNOFF_JOBS threads each, and
+# 1.2's own checks run beside the fix's command. Side by side (SIGNOFF_SIDE_BY_SIDE=1, with SIGNOFF_JOBS=4)
+# finished no sooner, because each level's DRC windows waited behind the other checks of its run.
+SIGNOFF_SIDE_BY_SIDE ?= 0
 
 signoff: $(BUILD)/final/icic.gds
 	$(MAKE) --no-print-directory fix-gds fix-synth fix-src BUILD=$(BUILD)
@@ -20,8 +21,12 @@ signoff: $(BUILD)/final/icic.gds
 	  wait $$fix || status=1; \
 	  cat $(BUILD)/signoff-fix.log; \
 	else \
-	  $(MAKE) --no-print-directory signoff-level BUILD=$(BUILD) || status=1; \
-	  $(MAKE) --no-print-directory signoff-level-fix BUILD=$(BUILD) || status=1; \
+	  $(MAKE) --no-print-directory signoff-command BUILD=$(BUILD) || status=1; \
+	  $(MAKE) --no-print-directory signoff-checks BUILD=$(BUILD) > $(BUILD)/signoff-checks.log 2>&1 & checks=$$!; \
+	  $(MAKE) --no-print-directory signoff-fix-command BUILD=$(BUILD) || status=1; \
+	  wait $$checks || status=1; \
+	  cat $(BUILD)/signoff-checks.log; \
+	  $(MAKE) --no-print-directory signoff-fix-checks BUILD=$(BUILD) || status=1; \
 	fi; \
 	exit $$status
 
