@@ -248,7 +248,8 @@ ports, the pins and their order, and the masks of M5 to M7 and V4 to V6. Only M2
 change, so a chip built with 1.2's base masks takes 1.3 by a new set of those six masks. The
 comparison of the GDS of 1.2 and 1.3 layer by layer (``make fix-masks``) gives the masks that changed,
 and the run record ``runs/metal_fix.rst`` gives its report. M1 shows no change: the fix's M1 shapes at
-the spare cells' pins lie inside shapes that 1.2 already has.
+the spare cells' pins lie inside shapes that 1.2 already has. Release 1.3 is signed off at commit
+770416e, whose release run gave SIGNOFF PASS for the fix's layout and again for 1.2's.
 
 The abstract LEF of 1.3 equals that of 1.2. Its Liberty models differ from those of 1.2 on the
 register port, because the fix lengthens the read path of ``ahb_hrdata[0]`` and ``ahb_hrdata[4]``

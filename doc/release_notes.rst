@@ -17,6 +17,15 @@ patches that ``make`` applies to a copy, and ``flow/fix.tcl`` wires the change o
 database of 1.2 as ``make`` rebuilds it. The change was reviewed before its release (DR-39 to DR-45),
 and ``runs/metal_fix.rst`` records the plan, the runs, the new paths and the masks.
 
+Release 1.3 is commit 770416e and is signed off. In its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout with the default build folder gave SIGNOFF PASS with
+nothing open for ``icic_eco1`` (the fix's layout, ``frozen`` included) and again for ``icic`` (1.2's
+layout), and the project's own checks passed on both layouts; ``make views`` then rebuilt the
+committed views of both releases equal. Sign-off's DRC judges a draw of 315 of the die's 1,575
+windows: the release run's draw took three of the seven windows that hold the fix's new wires, and
+two more DRC runs, with seeds 15 and 11, took the other four and passed. To build it again, clone the
+repository, ``git checkout 770416e``, and run that command and then ``make views``.
+
 =============================================  ===========================================
 Item                                           Release 1.3
 =============================================  ===========================================
@@ -27,6 +36,10 @@ Masks changed against 1.2                      M2, M3, M4, V1, V2, V3
 Masks held                                     every base layer, M1, M5 to M7, V0, V4 to V6
 Nets routed again                              43, on M2 to M4
 New paths, worst setup at SS, hold at FF       489.5 ps, 40.1 ps
+Block setup at SS, hold at FF                  +18.7 ps, +13.8 ps, as 1.2
+Power, static drop on VDD and VSS              156.1 mW, 1.87% and 1.86%, as 1.2
+Patched bench on the fix's netlist             24 of 24 (sign-off's ``gatesim``)
+DRC windows with new wires judged              7 of 7, in three runs (default, seeds 15, 11)
 =============================================  ===========================================
 
 The release hands over the same files as 1.2, written from the fix's final layout into

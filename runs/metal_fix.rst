@@ -3,7 +3,7 @@ First metal fix: SYMBOL_DONE (release 1.3)
 
 Release 1.2 gives software no event when a symbol's carriers have left, so it has to poll SYMBOLS.
 Release 1.3 adds EVENTS[4] SYMBOL_DONE, IRQ_ENABLE[4] and the metal revision 0x01 in the low byte
-of ID, as a change of M1 to M4 and V1 to V3 alone on the base layers of 1.2. The interface
+of ID, as a change of the wires and vias of M2 to M4 and V1 to V3 alone on the base layers of 1.2. The interface
 specification gives the new bits. The RTL change is ``eco/rtl.patch``, which ``make`` applies to a
 copy of the frozen RTL, and ``flow/fix.tcl`` wires the same function from the spare cells on the
 routed database of 1.2.
@@ -232,54 +232,89 @@ project's own proof (``make fix-equiv``) passed in 9 s, register by register wit
 registers read as ``u_regfile.events[4]`` and ``u_regfile.irq_enable[4]``, and failed with the two
 read the other way round (``make fix-equiv-broken``).
 
-Release run and what went unchecked
------------------------------------
+Release run
+-----------
 
-The release run of 1.3 started from a clean clone of 3d081a8 with the default ``build/``:
-``make signoff SIGNOFF_FLAGS=--release``, which rebuilt 1.2's layout, the fix, its GDS and the
-synthesis of the patched RTL, and then ran both levels side by side on four threads each. The
-rebuilt DEF and GDS of the fix, the final DEF of 1.2 and the synthesis of the patched RTL equal those
-of the working build byte for byte. When this record was written, the run had passed every check
-that it had finished on both levels: the lock, design, structure, bench (16 of 16), coverage,
-crossings, placement, frozen, grid, LVS (7 of 7), rtl, equiv, electrical, parasitics, slack,
-corners, exceptions, constraint, clock, macro, power, IR drop and gatesim checks (the patched bench
-on the fix's netlist, 24 of 24). For ``icic_eco1`` the power was 156.1 mW and the static drop 1.87%
-on VDD and 1.86% on VSS, as in 1.2. Its DRC and mutant checks and the project's checks in the same
-run had not finished, so release 1.3 is not signed off. The two levels side by side did not shorten the
-run: each level's DRC windows waited for the other checks of its own run, and after two hours each
-level had judged about 60 of its 315 windows. The ``icic`` level, whose layout is 1.2's released one
-byte for byte, was then stopped, so that ``icic_eco1`` could go on alone, but its DRC had judged 96
-of 315 windows when this record was written, with the mutants still running. A release run of both
-levels one after the other (``SIGNOFF_SIDE_BY_SIDE=0``) is the next step.
+The release run of 1.3 ran from a clean clone of 770416e with the default ``build/``: ``make signoff
+SIGNOFF_FLAGS=--release`` and then ``make views``, 4 h 05 min for the first and 3 s for the second
+on a machine that also ran the two DRC draws below and a CI dry run. It rebuilt 1.2's layout, the
+fix, its GDS and the synthesis of the patched RTL, whose DEF and GDS equal those of the working
+build byte for byte, and then ran the sign-off command on ``icic`` (1.2's layout), then on
+``icic_eco1`` (the fix) with 1.2's own checks beside it, and then the own checks on the fix, each
+command on eight threads. The sign-off command's last lines:
 
-The project's own checks ran on the same layout in the working build (``make signoff-fix-checks``
-with the release run's sign-off folder for the timing comparisons) and all passed: SLVT 22.50%,
-clock insertion 349.8 ps and skew 34.7 ps, no shape above M7, the spare set and decap as in 1.2, 22
-spares used and 986 left, the new paths above, the masks above, the flow against sign-off from
--7.77 to +1.33 ps over 160 endpoints, 16 chains shifting 723 bits each with the two new registers in
-chain 15, the four-state reset of the netlist, the fix's equivalence proof, the flat SDC, the LEF,
-and the Liberty models from 0.23 to 4.86 ps (shift 0.23 to 10.50 ps) below sign-off.
+.. code-block:: text
+
+   SIGNOFF PASS icic: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS icic_eco1: 31 passed; not applicable: antenna, levels, faults
+
+The ``icic`` run took 5,435 s and the ``icic_eco1`` run 6,515 s, IR drop last in both. Excerpts of
+the ``icic_eco1`` run, with its times in seconds:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 254 s
+   PASS  coverage     3 of 3 items passed, 550 s
+   PASS  equiv        6 of 6 items passed, 583 s
+   PASS  frozen       11 of 11 items passed, 898 s
+   PASS  lvs          7 of 7 items passed, 1260 s
+   PASS  slack        36 of 36 items passed, 2533 s
+   PASS  gatesim      24 of 24 items passed, 3079 s
+   PASS  rtl          7 of 7 items passed, 3422 s
+   PASS  mutants      2 of 2 items passed, 4252 s
+   PASS  drc          3 of 3 items passed, 5774 s
+   PASS  power        4 of 4 items passed, 5965 s
+   PASS  ir           2 of 2 items passed, 6515 s
+   PASS  goals        9 of 9 items passed, 0 s
+
+Its figures: frozen cells added, removed, resized and moved 0, 0, 0, 0 and 43 nets rerouted, every
+base layer, the ports, pins, pin order, outline and the layers M5 to M7 and V4 to V6 with 0 changes;
+setup +18.7 ps at SS (func; shift +254.9 ps), hold +13.8 ps at FF in both modes; 156.1 mW; static
+drop 1.871% on VDD and 1.861% on VSS; DRC 0 markers in the judged rules on its 315 windows; LVS 7 of
+7; coverage 99.61% of lines and 99.40% of branches and mutants 28 of 30 (93.3%) and 18 of 20 (90%)
+on the patched RTL and bench, with the same four survivors as 1.2 (``runs/mutants_survivors.rst``);
+the patched bench on the fix's netlist 24 of 24; the committed views of 1.3 rebuilt equal, 5 of 5.
+``icic`` gave the figures of 1.2's release run again: setup +18.7 ps, hold +13.8 ps, 156.1 mW, drop
+1.87%, DRC and LVS clean, the locked bench 16 of 16 on 1.2's RTL.
+
+The project's own checks in the same run passed on both layouts: SLVT 22.50%, clock insertion 349.8
+ps and skew 34.7 ps, no shape above M7, the spare set and decap as in 1.2, the flow against sign-off
+from -7.78 to +0.09 ps (1.2) and from -7.77 to +1.33 ps (1.3) over 160 endpoints, 16 chains shifting
+723 bits each, the four-state reset of the netlist, equivalence (1.2's proof; the fix's own proof),
+the flat SDC, the LEF and the Liberty models 0.23 to 4.86 ps below sign-off (shift 0.23 to 10.50
+ps). On the fix alone they also gave 22 spares used and 986 left, the new paths above (worst setup
+489.5 ps at SS, hold 40.1 ps at FF) and the masks above (M2, M3, M4, V1, V2 and V3 changed). ``make
+views`` then wrote the views of both releases, and the committed LEF and four Liberty files of each
+equal them byte for byte.
+
+An earlier release run, of 3d081a8, ran the two levels side by side on four threads each. Each
+level's DRC windows waited behind the other checks of its own run, and after two hours each had
+judged about 60 of 315; that run was stopped unfinished. One level after the other on eight threads
+finished in about four hours with other work on the machine.
+
+DRC on the new wires
+--------------------
 
 Sign-off's DRC judges 315 of the die's 1,575 windows of 9.88 x 9.78 um, drawn by its seed. The new
 wires lie in seven windows (``make fix-drc-windows``): columns 1 and 2 of rows 0 and 1 (the register
 file and the lowest gap cluster) and column 1 of rows 2 to 4 (the wires up to ``gap_1``). The
-windows that each draw judges were read from the clipped windows that a run writes before its deck
-starts, and each such probe run was stopped there:
+windows that each draw judges were first read from the clipped windows that a run writes before its
+deck starts, and each such probe run was stopped there. Of 16 probe draws, seed 15 was the only one
+to take column 1 rows 3 and 4, and seed 11 the only one to take column 1 row 2. Both then ran whole,
+each in its own folder (``make fix-drc-seed SEED=15`` and ``SEED=11``, four threads, on the working
+build's fix layout, which equals the release run's byte for byte):
 
-=========  ==========================================================
-Draw       Windows with new wires that it judges
-=========  ==========================================================
-default    column 1 row 0, column 2 rows 0 and 1
-seed 1     column 1 rows 0 and 1, column 2 rows 0 and 1
-seed 11    column 1 rows 0, 1 and 2, column 2 rows 0 and 1
-seeds 2    some of column 1 rows 0 and 1 and column 2 rows 0 and 1
-to 13
-=========  ==========================================================
+=========================  ========================================================  ==========
+Run                        Windows with new wires that it judged                     Result
+=========================  ========================================================  ==========
+release run, default draw  column 1 row 0, column 2 rows 0 and 1                     PASS, 0
+seed 15 (4,778 s)          column 1 rows 1, 3 and 4, column 2 rows 0 and 1           PASS, 0
+seed 11 (5,526 s)          column 1 rows 0, 1 and 2, column 2 rows 0 and 1           PASS, 0
+=========================  ========================================================  ==========
 
-No draw of the 14 took column 1 rows 3 and 4, which hold two vertical wires of the fix and the
-``gap_1`` register, and no DRC run with another seed was made, because a level's DRC takes over an
-hour on this machine. The next step is a DRC run with seed 11, which judges five of the seven
-windows, and more probe draws for the last two.
+``make fix-drc-windows`` over the three runs reports all seven windows judged (PASS
+drc_windows). Outside these seven windows the fix adds no wire or via, and can only have taken away
+old wires of the 43 nets routed again. No run judged all 1,575 windows of either release.
 
 Also unchecked: the fix's netlist in a simulation with delays, and any SoC routed to the views of
 1.3.

@@ -36,3 +36,4 @@ spares_b10,4c81b6a,gds,86388,14392,18.7,0.0,13.8,0,0,spare_cells.rst
 release_0c35406,4c81b6a,gds,86388,14392,18.7,0.0,13.8,0,0,spare_cells.rst
 fix_first_route,4c81b6a+eco,fix,86388,14392,18.1,0.0,13.8,0,0,metal_fix.rst
 fix_hold_cell_3d081a8,4c81b6a+eco,fix,86388,14392,18.7,0.0,13.8,0,0,metal_fix.rst
+release_770416e,4c81b6a+eco,fix,86388,14392,18.7,0.0,13.8,0,0,metal_fix.rst
