@@ -1,5 +1,11 @@
 # Skrymir-ICIC flow settings
 
+# Constraints of the frozen design, or those of a fix's patched copy
+set sdc_dir constraints
+if {[info exists ::env(SDC_DIR)]} {
+  set sdc_dir $::env(SDC_DIR)
+}
+
 # Kit variant and views
 set platform $::env(FLOW_HOME)/platforms/asap7
 set kit $::env(KIT)

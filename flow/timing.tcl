@@ -21,7 +21,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/$step/icic.spef
 }
 
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Report each corner's worst slacks and its worst endpoints

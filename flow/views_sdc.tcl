@@ -13,7 +13,7 @@ read_spef $out/icic_SS.spef
 
 # Read the mode's constraints on the routed tree, so that the budgets take their reference registers
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 write_sdc -digits 4 $out/icic_$mode.sdc
 
 # Give the file a title line in place of the writer's

@@ -23,7 +23,7 @@ read_spef $out/icic_$corner.spef
 
 # Drop the input drivers from the mode's constraints, since the model would count the clock port's
 # driver into every arc
-set file [open constraints/$mode.sdc]
+set file [open $sdc_dir/$mode.sdc]
 set text [read $file]
 close $file
 regsub -all -line {^set_driving_cell .*$} $text {} text

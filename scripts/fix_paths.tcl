@@ -3,7 +3,8 @@
 source flow/settings.tcl
 set_thread_count $layout_threads
 set mode $::env(MODE)
-set step fix/final
+set step $::env(FIX_STEP)
+set prefix $::env(FIX_NETS)
 
 # Read the fix's layout, its extracted wires and one mode at both corners
 define_corners slow fast
@@ -18,11 +19,11 @@ set ::clock_tree_built 1
 foreach corner {slow fast} {
   read_spef -corner $corner $build/$step/icic.spef
 }
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Every net that the fix made, and the worst path through each at each corner
-set nets [lsort [lmap net [get_nets fix_*] { get_full_name $net }]]
+set nets [lsort [lmap net [get_nets ${prefix}*] { get_full_name $net }]]
 if {[llength $nets] == 0} {
   error "fix_paths: the layout holds no net of the fix"
 }

@@ -15,14 +15,14 @@ foreach lib $fast_libs {
 }
 read_db $build/$step/icic.odb
 set ::clock_tree_built 1
-puts "gate: reading constraints/$mode.sdc"
+puts "gate: reading $sdc_dir/$mode.sdc"
 # Read the extracted wires before the constraints, as sign-off does, since the port budgets take their
 # reference register from the clock arrivals on those wires
 foreach corner {slow fast} {
   read_spef -corner $corner $build/$step/icic.spef
 }
 
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Report unconstrained endpoints and other setup faults

@@ -12,7 +12,7 @@ read_corner_libs $corner
 read_db $build/$step/icic.odb
 set ::clock_tree_built 1
 read_spef $build/$step/icic.spef
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Write the flow's slack at each listed endpoint, in ps

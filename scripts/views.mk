@@ -55,16 +55,16 @@ python3 scripts/views_guard.py --mode $(1) --corner $(2) --model $(VIEWS_DIR)/ic
 endef
 
 $(VIEWS_DIR)/icic_%.lib: $(VIEWS_DIR)/icic_%.spef $(FINAL_DIR)/icic.def flow/views_timing.tcl flow/settings.tcl \
-    constraints/func.sdc scripts/views_guard.py
+    $(SDC_DIR)/func.sdc scripts/views_guard.py
 	$(call timing_model,func,$*,$*)
 
 $(VIEWS_DIR)/icic_shift_%.lib: $(VIEWS_DIR)/icic_%.spef $(FINAL_DIR)/icic.def flow/views_timing.tcl \
-    flow/settings.tcl constraints/shift.sdc scripts/views_guard.py
+    flow/settings.tcl $(SDC_DIR)/shift.sdc scripts/views_guard.py
 	$(call timing_model,shift,$*,shift_$*)
 
 # Constraints of each mode, written flat on the slow corner's parasitics
 $(VIEWS_DIR)/icic_func.sdc $(VIEWS_DIR)/icic_shift.sdc: $(VIEWS_DIR)/icic_%.sdc: $(VIEWS_DIR)/icic_SS.spef \
-    flow/views_sdc.tcl constraints/%.sdc
+    flow/views_sdc.tcl $(SDC_DIR)/%.sdc
 	$(call logged,MODE=$* $(RUN_VIEWS_STEP) flow/views_sdc.tcl,$(VIEWS_DIR)/sdc_$*.log)
 	python3 scripts/check_sdc_flat.py $@ || { rm -f $@; exit 1; }
 
