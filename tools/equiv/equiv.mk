@@ -75,14 +75,17 @@ equiv-mutants-broken:
 .PHONY: fix-equiv fix-equiv-broken
 
 fix-equiv: fix-synth fix
+	mkdir -p $(FIX)/equiv_registers
+	cat $(FIX_REGISTERS) > $(FIX)/equiv_registers/registers.txt
 	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv/run_equiv_fix.sh \
-	  $(FIX)/synth/icic.v $(FIX)/final/icic.odb $(FIX)/equiv eco/registers.txt
+	  $(FIX)/synth/icic.v $(FIX)/final/icic.odb $(FIX)/equiv $(FIX)/equiv_registers/registers.txt
 
 # See the proof fail when the two spare registers are read the other way round
 fix-equiv-broken: fix-synth fix
 	mkdir -p $(FIX)/equiv_broken
-	awk '/^#/ { print; next } NR > 1 { spare[++count] = $$1; register[count] = $$2 } \
-	  END { print spare[1], register[2]; print spare[2], register[1] }' eco/registers.txt > $(FIX)/equiv_broken/registers.txt
+	cat $(FIX_REGISTERS) | awk '/^#/ { print; next } { spare[++count] = $$1; register[count] = $$2 } \
+	  END { print spare[1], register[2]; print spare[2], register[1]; for (i = 3; i <= count; i++) print spare[i], register[i] }' \
+	  > $(FIX)/equiv_broken/registers.txt
 	if EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=600 tools/equiv/run_equiv_fix.sh \
 	  $(FIX)/synth/icic.v $(FIX)/final/icic.odb $(FIX)/equiv_broken/run $(FIX)/equiv_broken/registers.txt \
 	  > $(FIX)/equiv_broken/run.log 2>&1; then \
