@@ -1,8 +1,9 @@
 # Skrymir-ICIC build
 
-BUILD ?= build
-KIT   := $(BUILD)/kit
-export BUILD KIT
+BUILD   ?= build
+KIT     := $(BUILD)/kit
+SDC_DIR ?= constraints
+export BUILD KIT SDC_DIR
 
 SHELL := /bin/bash
 
@@ -11,7 +12,8 @@ logged = $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 include tools/tools.mk
 include tools/flow.mk
-include scripts/checks.mk tools/checks.mk tools/equiv/equiv.mk tests/tests.mk scripts/scan.mk scripts/signoff.mk scripts/views.mk scripts/decap.mk scripts/eco.mk
+include scripts/checks.mk tools/checks.mk tools/equiv/equiv.mk tests/tests.mk scripts/scan.mk scripts/signoff.mk scripts/views.mk scripts/decap.mk scripts/eco.mk \
+        scripts/eco2.mk
 
 # RTL in the order of design.json, which the sign-off RTL check reads too
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -67,3 +67,25 @@ timing-correlation-broken: timing-correlation
 	  echo "FAIL: the comparison passed a flow slack 10 ps off"; exit 1; fi
 	grep "^FAIL timing_correlation: func SS setup" $(CORRELATION_DIR)/broken.log
 	@echo "PASS: the comparison fails on a flow slack 10 ps off"
+
+# The bound on the fabric-to-core first stages of the core link, in both modes, on a routed layout and its constraints
+.PHONY: check-crossing check-crossing-broken
+CROSSING_STEP ?= eco
+CROSSING_DIR  ?= $(BUILD)/$(CROSSING_STEP)/crossing
+
+check-crossing: $(BUILD)/$(CROSSING_STEP)/icic.spef scripts/check_crossing.tcl
+	mkdir -p $(CROSSING_DIR)
+	for mode in func shift; do \
+	  CROSSING_STEP=$(CROSSING_STEP) CROSSING_SDC=$(SDC_DIR)/$$mode.sdc $(RUN_PNR) scripts/check_crossing.tcl \
+	    > $(CROSSING_DIR)/$$mode.log 2>&1 || { grep "crossing" $(CROSSING_DIR)/$$mode.log; exit 1; }; \
+	  grep "crossing" $(CROSSING_DIR)/$$mode.log; \
+	done
+
+# The check must fail on the same layout with the frozen design's constraints, which bound these paths by a core period
+check-crossing-broken: $(BUILD)/$(CROSSING_STEP)/icic.spef scripts/check_crossing.tcl
+	mkdir -p $(CROSSING_DIR)
+	if CROSSING_STEP=$(CROSSING_STEP) CROSSING_SDC=constraints/func.sdc $(RUN_PNR) scripts/check_crossing.tcl \
+	    > $(CROSSING_DIR)/broken.log 2>&1; then \
+	  echo "FAIL: the crossing check passed a core period on the fabric-to-core paths"; exit 1; fi
+	grep "^FAIL crossing: u_req_sync is required by" $(CROSSING_DIR)/broken.log
+	@echo "PASS: the crossing check fails with a core period on the fabric-to-core paths"

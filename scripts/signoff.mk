@@ -6,43 +6,28 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-command signoff-lvs signoff-checks flow-gate
 
-# Run the command and the project's checks on 1.2's layout and on the metal fix of 1.3, each even when another
-# fails, and fail if any failed. The two commands run one after the other on SIGNOFF_JOBS threads each, and
-# 1.2's own checks run beside the fix's command. Side by side (SIGNOFF_SIDE_BY_SIDE=1, with SIGNOFF_JOBS=4)
+# Run the command and the project's checks on each level in turn: 1.2's layout, the metal fix of 1.3 and that of
+# 1.4, each even when another fails, and fail if any failed. The commands run one after the other on SIGNOFF_JOBS
+# threads each, and each level's own checks run beside the next level's command. Two commands side by side
 # finished no sooner, because each level's DRC windows waited behind the other checks of its run.
-SIGNOFF_SIDE_BY_SIDE ?= 0
+SIGNOFF_LEVELS ?= icic icic_eco1 icic_eco2
 
 signoff: $(BUILD)/final/icic.gds
-	$(MAKE) --no-print-directory fix-gds fix-synth fix-src BUILD=$(BUILD)
-	status=0; \
-	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
-	  $(MAKE) --no-print-directory signoff-level-fix BUILD=$(BUILD) > $(BUILD)/signoff-fix.log 2>&1 & fix=$$!; \
-	  $(MAKE) --no-print-directory signoff-level BUILD=$(BUILD) || status=1; \
-	  wait $$fix || status=1; \
-	  cat $(BUILD)/signoff-fix.log; \
-	else \
-	  $(MAKE) --no-print-directory signoff-command BUILD=$(BUILD) || status=1; \
-	  $(MAKE) --no-print-directory signoff-checks BUILD=$(BUILD) > $(BUILD)/signoff-checks.log 2>&1 & checks=$$!; \
-	  $(MAKE) --no-print-directory signoff-fix-command BUILD=$(BUILD) || status=1; \
-	  wait $$checks || status=1; \
-	  cat $(BUILD)/signoff-checks.log; \
-	  $(MAKE) --no-print-directory signoff-fix-checks BUILD=$(BUILD) || status=1; \
-	fi; \
-	exit $$status
-
-.PHONY: signoff-level signoff-level-fix
-
-# One level: the command and then the project's checks, both even when the other fails
-signoff-level:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-command BUILD=$(BUILD) || status=1; \
-	$(MAKE) --no-print-directory signoff-checks BUILD=$(BUILD) || status=1; \
-	exit $$status
-
-signoff-level-fix:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-fix-command BUILD=$(BUILD) || status=1; \
-	$(MAKE) --no-print-directory signoff-fix-checks BUILD=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory fix-gds fix-synth fix-src fix2-gds fix2-synth fix2-src BUILD=$(BUILD)
+	status=0; checks=""; previous=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  case $$level in \
+	    icic) part="" ;; \
+	    icic_eco1) part=-fix ;; \
+	    icic_eco2) part=-fix2 ;; \
+	    *) echo "FAIL: no level $$level"; exit 1 ;; \
+	  esac; \
+	  $(MAKE) --no-print-directory signoff$$part-command BUILD=$(BUILD) || status=1; \
+	  if [ -n "$$checks" ]; then wait $$checks || status=1; cat $(BUILD)/signoff-checks$$previous.log; fi; \
+	  $(MAKE) --no-print-directory signoff$$part-checks BUILD=$(BUILD) > $(BUILD)/signoff-checks$$part.log 2>&1 & \
+	  checks=$$!; previous=$$part; \
+	done; \
+	wait $$checks || status=1; cat $(BUILD)/signoff-checks$$previous.log; \
 	exit $$status
 
 # Run every check of the sign-off command on the final layout; SIGNOFF_FLAGS=--record renews runs/signoff.csv

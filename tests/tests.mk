@@ -4,7 +4,7 @@ TEST_DIR ?= $(BUILD)/tests
 
 .PHONY: test test-signoff test-model test-cases test-units test-xrandom test-checks duty
 
-test: test-signoff test-fix test-model test-cases test-units test-xrandom test-checks
+test: test-signoff test-fix test-fix2 test-model test-cases test-units test-xrandom test-checks
 
 # Run sign-off's source-only checks: the lock, the design, every bench run, coverage and mutants
 test-signoff:
