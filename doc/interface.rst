@@ -58,9 +58,14 @@ Samples
 -------
 
 A symbol is 8192 samples with ``smp_last`` on sample 8191. The block stores three symbols: the one
-in process, one complete and one arriving. A symbol takes a free slot at its first sample, and when
-no slot is free ``smp_ready`` stays low and the OVERRUN event is set once for that symbol. The
-first sample of a symbol is accepted only once the list of the previous symbol is complete.
+in process, one complete and one arriving. A symbol starts, and takes a free slot, when its first
+sample leaves the port's input buffer, which it does once a slot is free and the list of the
+previous symbol is complete, or that symbol was dropped, or the symbol is the first after a core
+reset. The buffer holds two samples, so the port transfers the first sample
+of a symbol and one more before ``smp_ready`` falls, whether or not that symbol can start. While
+no slot is free the OVERRUN event is set once for that symbol. A sample counts as accepted from its
+transfer at the port, so a first sample that waits in the buffer is accepted but its symbol has not
+started.
 
 An ``smp_last`` before sample 8191, or a sample 8191 without it, is a framing error. The block drops
 the symbol, sets the FRAMING event and drops samples up to and including the next ``smp_last``
@@ -78,22 +83,22 @@ entry of zero gain. An entry of zero gain holds its track's position without a m
 fitter treats it as absent. A track number must stay at zero gain for at least one list before it
 is reused for another path, so that no gain trajectory is fitted across two paths.
 
-An entry is taken when its ``pth_symbol`` equals the number of the latest symbol whose first sample
-has been accepted and whose list has not started, and a list memory is free. The outcome for every
+An entry is taken when its ``pth_symbol`` equals the number of the latest symbol that has started
+and whose list has not completed, and a list memory is free. The outcome for every
 other entry is:
 
 =========================================================  =============================================
 Entry                                                      Outcome
 =========================================================  =============================================
 number one or two behind the expected one                  accepted and discarded
-number of a dropped symbol                                 accepted and discarded
+number of a dropped symbol                                 accepted and discarded, no OVERFLOW event
 number one ahead of the expected one                       waits (``pth_ready`` low)
 any entry while no symbol awaits its list                  waits
 entry 257 and later of a list                              accepted and discarded, OVERFLOW event set
 =========================================================  =============================================
 
-A list is therefore accepted only after the first sample of its symbol, and each list belongs to
-the symbol whose samples surround it. A source may offer the list of a symbol as soon as it starts
+A list is therefore accepted only after its symbol has started, and each list belongs to the
+symbol whose samples surround it. A source may offer the list of a symbol as soon as it starts
 sending the symbol's samples.
 
 Three list memories hold the lists of the previous, current and next symbol of the one in process.
@@ -108,9 +113,11 @@ carrier holds the equalized value Z in Q4.12, where 4096 is the unit-power scale
 constellation, and the channel state, the power of the mean channel response with 2048 for a unit
 channel, saturated at 65535. While ``car_ready`` is low, ``car_valid`` and ``car_data`` hold.
 
-Carriers of symbol k leave before the last sample of symbol k+2 can be accepted, because that
-sample needs the slot of symbol k. With three iterations and 256 paths a symbol takes about
-946,000 cycles of ``ck_core``, within the 1,254,250 cycles of the shortest 8K symbol.
+With three iterations and 256 paths a symbol takes 1,207,660 cycles of ``ck_core``, less than the
+1,254,250 cycles of the shortest 8K symbol, so at the real sample rate the carriers of symbol k
+leave before the last sample of symbol k+2 arrives. The slot of symbol k is released after its
+last regeneration, before its carriers leave, so with samples faster than real time the last
+sample of symbol k+2 can be accepted first.
 
 Streams
 -------
@@ -118,12 +125,17 @@ Streams
 Symbols form streams. The first symbol of a stream is fitted with no previous list, and the last
 with no next list, which fits the paths as a linear or constant trajectory at that end. A stream
 ends at a flush command, at a dropped symbol, and at a core reset. A stream boundary takes no list
-position: the symbol before it has no next list, and the symbol after it has no previous list.
+position: the symbol before it has no next list, and the symbol after it has no previous list. The
+symbol before a dropped symbol is fitted without a next list, unless its processing started before
+the drop was found. It then keeps the dropped symbol's list as its next list.
 
-The flush command ends the stream after the latest symbol whose first sample has been accepted. If
-that symbol's list is not complete yet, the boundary follows it once it is. Use it at the end of
-a stream so that its last symbol is processed without waiting for another symbol, and before the
-first symbol of a new channel.
+The flush command ends the stream after the latest symbol whose first sample has been accepted,
+counting a first sample that still waits in the input buffer. If that symbol has not started or its
+list is not complete yet, the boundary follows it once its list is complete. A first sample that the
+port transfers before the COMMAND write counts, and one that it transfers after BUSY reads 0 belongs
+to the next stream. One transferred in between can fall on either side, because the command reaches
+the core through a synchronizer. Use the command at the end of a stream so that its last symbol is processed without
+waiting for another symbol, and before the first symbol of a new channel.
 
 Resets
 ------
@@ -165,7 +177,8 @@ A fabric reset clears every event, SYMBOL_DONE included, and every enable, so ``
 first ``ck_fab`` edge of the reset and a read in the first cycle after the release returns 0 from
 EVENTS and IRQ_ENABLE. The core keeps counting the symbols that leave during a fabric reset, and
 the first event word after it carries their count, so SYMBOLS then advances by that count and
-SYMBOL_DONE is set once. An event word that the core has sent and the register file has not taken
+SYMBOL_DONE is set once. Events that the core finds during a fabric reset are set when it ends, in
+the first event word. An event word that the core has sent and the register file has not taken
 when either reset asserts is lost.
 
 A core reset alone leaves SYMBOL_DONE and IRQ_ENABLE as they are, and a read in any cycle during it
@@ -197,8 +210,10 @@ Offset   Name          Access  Fields                                           
 
 CONSTELLATION is 0 for QPSK, 1 for 16-QAM, 2 for 64-QAM and 3 for 256-QAM. ITERATIONS runs from 0
 to 3. FIRST and LAST are carrier indices, with DC at 4096. With FIRST above LAST a symbol is
-processed but no carrier leaves. Unused register bits read 0. PERIOD below 8192 counts as 8192. Other
-offsets read 0 and ignore writes. ``irq`` is high while any event is set whose enable is set.
+processed but no carrier leaves. Such a symbol is not counted in SYMBOLS and does not set
+SYMBOL_DONE. Unused register bits read 0. PERIOD below 8192 counts as 8192, and PERIOD reads back as
+written. Other offsets read 0 and ignore writes. ``irq`` is high while any event is set whose enable
+is set, and it follows EVENTS and IRQ_ENABLE one ``ck_fab`` cycle later.
 
 SYMBOL_DONE is set in the ``ck_fab`` cycle in which SYMBOLS advances, that is, when the register
 file takes an event word from the core that carries a symbol count other than zero. A word that
@@ -208,11 +223,12 @@ writing 1 to its bit, and an event that arrives in the cycle of the clearing wri
 
 SYMBOL_DONE and IRQ_ENABLE[4] exist from release 1.3, the block's first metal revision. In release
 1.2 and earlier, ID reads 0x1C1C0100, and bit 4 of EVENTS and IRQ_ENABLE reads 0 and ignores writes.
-The low byte of ID gives the metal revision (0x00 for release 1.2 and earlier, 0x01 for release 1.3),
-so software can tell the two apart.
+The low byte of ID gives the metal revision: 0x00 for release 1.2 and earlier, and 0x01 from release
+1.3 on. Release 1.4, the second metal revision, keeps 0x01, so ID does not tell 1.4 from 1.3.
 
 STATUS.CORE_RESET is 1 while the core is in reset and until the register file has seen it leave reset (a few ``ck_fab`` cycles later), PENDING is 1 from an apply until the core has
-taken that set as active, and BUSY is 1 while a request is open (sent and not yet acknowledged).
+taken that set as active, and while any request is open. BUSY is 1 while a request is open (sent
+and not yet acknowledged).
 
 Configuration
 -------------
@@ -221,14 +237,18 @@ CONFIG, CARRIERS and PERIOD form one set, which the core takes as a whole. Writi
 COMMAND copies the set into a hold register and opens a request to the core. The core copies the
 set into its pending register within a few cycles of ``ck_core`` and acknowledges, which closes the
 request. The pending set becomes active at the start of the next symbol's processing, so a symbol
-is always processed with one set. FLUSH travels with the same request and acts when the core
-takes it. APPLY and FLUSH may be written together. FLUSH without APPLY leaves the pending set as it
+is always processed with one set. FLUSH travels with the same request, and Streams gives the
+symbol that it follows. APPLY and FLUSH may be written together. FLUSH without APPLY leaves the pending set as it
 is, and a COMMAND write of 0 does nothing. A FLUSH written while the core is in reset is dropped,
-because the core reset already ends the stream. FRAME_CUT is set when a core reset asserts while the
-register file is out of reset, so EVENTS reads 0 after power-on whichever reset is released first.
+because the core reset already ends the stream. FRAME_CUT is set a few ``ck_fab`` cycles after the core
+logic enters reset (assertion edge 4), if the register file is out of reset by then, so also when
+``rst_fab_n`` is released between the fall of ``rst_core_n`` and that edge. EVENTS reads 0 after
+power-on whichever reset is released first.
 
 After either reset ends, and once both sides are out of reset, the register file sends its whole
-set again and PENDING reads 1 until the core has taken it. BUSY can read 0 for a few ``ck_fab``
+set again and PENDING reads 1 until the core has taken it. This is the set of the last APPLY since
+the last fabric reset, or the reset values if there was none. Registers written without APPLY are
+not sent. BUSY can read 0 for a few ``ck_fab``
 cycles before that request opens, so poll PENDING, not BUSY, after a reset.
 
 Access rules

@@ -120,7 +120,7 @@ Impulse builder
 ---------------
 
 The builder clears A at eight words a cycle and then adds the mean gain of each coefficient entry
-at its delay, with saturation to 16 bits. Each entry takes two cycles (read, then write), so
+at its delay, in list order, saturating to 16 bits after each addition. Each entry takes two cycles (read, then write), so
 entries that share a word or a delay add correctly.
 
 Transform engine
@@ -155,8 +155,9 @@ Forward, impulse       1, 0, 0, 0, 0, 0, 0     1
 Inverse                2, 1, 1, 1, 1, 1, 1     8
 =====================  ======================  =====
 
-With these shifts a channel of unit gain gives a response of 8192 on every bin, and the
-equalizer restores the constellation scale (see Scaling below).
+The shifts are listed in the order in which the passes run, so the inverse's first pass, radix 4
+at a stride of 1, shifts by 2 and its radix-2 pass, the last, by 1. With these shifts a channel of
+unit gain gives a response of 8192 on every bin, and the equalizer restores the constellation scale (see Scaling below).
 
 Weight unit
 -----------
@@ -264,7 +265,12 @@ Clocks and resets
 
 ``ck_core`` runs at 714 ps and ``ck_fab`` at 2857 ps, asynchronous to each other. Every crossing
 between them is a two-stage synchronizer on a toggle or a reset, or data held stable while a
-synchronized toggle says so. Each crossing has a 714 ps maximum delay in the constraints.
+synchronized toggle says so. In the constraints every path into a first stage of the core link
+from the fabric side has a maximum delay of 357 ps, half a core period, and every other crossing
+714 ps. The register file moves its request and event toggles in the cycle in which it raises its
+down flag, and the core link takes the toggles one core cycle after the down flag. That cycle covers
+a difference in arrival of up to a core period less the setup time, the metastability window and the
+clock skews, and half a period leaves room for all three.
 
 ``rst_core_n`` passes through three plain flops on ``ck_core`` for assertion and release alike.
 The second stage clears the registered ``smp_ready``, ``pth_ready`` and ``car_valid``, and the third
