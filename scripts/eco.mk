@@ -150,14 +150,15 @@ signoff-fix-checks: $(FIX)/final/icic.gds $(FIX)/final/icic.spef
 	if [ -n "$$failed" ]; then echo "FAIL: own checks on the fix:$$failed"; exit 1; fi; \
 	echo "PASS: own checks on the fix's layout"
 
-# Picture of the fix for runs/: the spares it takes and its new wires over the register file gap
+# Picture of the fix for runs/: the spares it takes and its new wires over the units that it changes
 FIX_PICTURE ?= runs/fix.png
+FIX_PICTURE_ARGS ?=
 
 .PHONY: fix-picture
 
 fix-picture: $(FIX)/final/icic.def $(FIX_BASE)/icic.def scripts/fix_picture.py
 	python3 scripts/fix_picture.py --def $(FIX)/final/icic.def --old $(FIX_BASE)/icic.def --lef $(PICTURE_LEFS) \
-	  --out $(FIX_PICTURE)
+	  --out $(FIX_PICTURE) $(FIX_PICTURE_ARGS)
 
 # Sign-off's DRC judges a draw of the die's windows: list those that hold the fix's new wires and whether the
 # release run, or a run of another draw, judged them

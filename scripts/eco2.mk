@@ -5,7 +5,9 @@ FIX2_VARS = BUILD=$(BUILD) FIX=$(FIX2) FIX_BASE=$(FIX)/final FIX_SCRIPT=flow/fix
             FIX_PATCHES="$(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/fix2/*.patch))" \
             FIX_REGISTERS="eco/registers.txt eco/fix2/registers.txt" FIX_VIEW_NAME=icic_eco2 FIX_NETS=fix2_ \
             FIX_PICTURE=runs/fix2.png SDC_DIR=$(FIX2)/src/constraints FIX_EXTRA_CHECKS=check-crossing \
-            FIX_UNITS="regfile flush"
+            FIX_UNITS="regfile flush" \
+            FIX_PICTURE_ARGS="--window 0 25 75 175 --width 500 --units u_sample_in. u_path_in. u_core_link. \
+                              --units-label \"sample and path inputs, core link\""
 
 # Targets on the sources alone, and targets that need the layout of 1.3 and its GDS first
 FIX2_SOURCE_TARGETS = fix2-src test-fix2 fix2-synth

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Picture of the metal fix: the spare cells it takes and its new wires over the register file gap
+# Picture of a metal fix: the spare cells it takes and its new wires over the units that it changes
 
 import argparse
 import re
@@ -13,7 +13,7 @@ COLOURS = {
     "macro": (160, 160, 160),
     "spare": (250, 190, 110),
     "used": (220, 30, 30),
-    "register file": (150, 190, 230),
+    "unit": (150, 190, 230),
 }
 WIRES = {"M1": (90, 90, 90), "M2": (0, 140, 60), "M3": (30, 80, 220), "M4": (170, 40, 200)}
 
@@ -27,11 +27,13 @@ def net_blocks(section):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True, help="the fix's final DEF")
-    parser.add_argument("--old", required=True, help="the final DEF of 1.2")
+    parser.add_argument("--old", required=True, help="the final DEF of the layout that the fix starts from")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--window", nargs=4, type=float, default=[0, 0, 45, 55], help="x0 y0 x1 y1 in um")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--units", nargs="+", default=["u_regfile."], help="instance prefixes of the units shown")
+    parser.add_argument("--units-label", default="register file")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -60,7 +62,7 @@ def main():
         if not re.match(r"spare_\w+_low\d+$", name):
             used.update(re.findall(r"\(\s*(spare_\S+)\s+\S+\s*\)", new_nets[name]))
 
-    # Cells in the window, the register file's and the spares apart
+    # Cells in the window, the units' and the spares apart
     components = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
     for match in re.finditer(r"^\s*- (\S+) (\S+) .*?\( (-?\d+) (-?\d+) \) (\w+)", components, re.M):
         name, master, x, y, orient = match.groups()
@@ -72,7 +74,7 @@ def main():
             continue
         name = name.replace("\\", "")
         kind = "used" if name in used else "spare" if name.startswith("spare_") else \
-            "register file" if name.startswith("u_regfile.") else "macro" if master.startswith("fakeram") else "cell"
+            "unit" if name.startswith(tuple(args.units)) else "macro" if master.startswith("fakeram") else "cell"
         box(x, y, x + width, y + tall, COLOURS[kind], outline=(120, 0, 0) if kind == "used" else None)
 
     # Wires of the changed nets, drawn as their centre lines
@@ -91,7 +93,7 @@ def main():
 
     # Legend
     labels = [("spare taken", COLOURS["used"]), ("spare left", COLOURS["spare"]),
-              ("register file", COLOURS["register file"])] + [(f"{layer} wire", colour) for layer, colour in WIRES.items()]
+              (args.units_label, COLOURS["unit"])] + [(f"{layer} wire", colour) for layer, colour in WIRES.items()]
     for row, (label, colour) in enumerate(labels):
         draw.rectangle([10, 10 + 18 * row, 24, 24 + 18 * row], fill=colour)
         draw.text((30, 11 + 18 * row), label, fill=(0, 0, 0))
