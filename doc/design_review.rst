@@ -15,7 +15,11 @@ change plan (``runs/metal_fix.rst``) and the interface specification. The review
 new next-state logic of the fix's netlist against the patched RTL on 300,000 random states and
 worked the bench's cases, QN polarity, the scan chain, the equivalence proof, the read path at
 every address, the ``irq`` register, hold and the masks through it. That review added DR-39 to
-DR-45.
+DR-45. The second metal fix of release 1.4 was reviewed the same way from its RTL change, its
+constraint change and the interface text, by a reviewer who worked flushes in every cycle around a
+first sample's transfer and start, one-sample symbols, framing drops, core resets, two flushes in a
+row and the crossing bound through it, with a short simulation of the two inputs. That review added
+DR-46 to DR-54.
 
 Each row gives the failing case, its severity, the fix, and the test or run that covers it. Runs
 named in the last column are runs of the testbench (``+test=NAME``) unless they name a script.
@@ -357,3 +361,63 @@ named in the last column are runs of the testbench (``+test=NAME``) unless they 
      - The list is mended. The ID term that bit 0 takes is the one of bits 18, 19, 20, 26, 27 and
        28, which bit 8 does not share.
      - ``+test=registers``
+   * - DR-46
+     - A one-sample symbol waits at the head for an open list, a FLUSH arrives, and the first sample
+       of the next symbol is transferred after it. With one hold flag the flush waits while any first
+       sample is queued, so it lands on the later symbol, which becomes a stream of its own.
+     - minor
+     - The sample input counts its queued first samples (0 to 2), and the path input loads that count
+       when a flush arrives and applies the flush at the begin that brings it to zero.
+     - the flush unit bench in ``eco/fix2/units.patch``, case two
+   * - DR-47
+     - After a core reset the cut symbol's tail is one sample, and a FLUSH is taken on the edge that
+       transfers the next first sample. With one hold flag the flush lands on that next symbol.
+     - minor
+     - As DR-46: only the samples queued when the flush arrives are counted.
+     - the flush unit bench, case three
+   * - DR-48
+     - A one-sample symbol and the first sample of the next symbol are both queued when a FLUSH
+       arrives. A flush that waits for one begin only misses the boundary after the second.
+     - minor
+     - The count goes to 2 in this case, so the flush waits for both begins.
+     - the flush unit bench, case four
+   * - DR-49
+     - The interface placed the stream boundary at the ``ck_core`` edge at which the core takes the
+       command, which nothing at the ports shows.
+     - minor
+     - Streams now says that a first sample transferred before the COMMAND write counts, one after
+       BUSY reads 0 does not, and one in between can fall on either side.
+     - ``+test=flush``
+   * - DR-50
+     - Configuration said that FLUSH acts when the core takes it, while a flush behind a queued first
+       sample acts later.
+     - minor
+     - Configuration refers to Streams.
+     - review of the text
+   * - DR-51
+     - Samples said that a symbol starts once the previous list is complete and a slot is free, and
+       left out a dropped previous symbol and the first symbol after a core reset, which need no list.
+     - minor
+     - The three cases are listed.
+     - ``+test=framing``, ``+test=core_reset``
+   * - DR-52
+     - Path lists took an entry for the latest symbol whose list had not started, while entries are
+       taken until ``pth_last``.
+     - minor
+     - It reads "has not completed".
+     - ``+test=lists``
+   * - DR-53
+     - ID still reads 0x1C1C0101, so software cannot tell release 1.4 from 1.3 by its metal revision.
+     - minor
+     - None in this release, which changes the flush and its constraints alone. The release notes
+       state that ID does not tell 1.4 from 1.3.
+     - none
+   * - DR-54
+     - The core link's down flags are used without the extra cycle that the toggles wait:
+       ``core_down_seen`` falls on the ``ck_fab`` edge on which ``fab_down`` rises, so a fabric reset in
+       the few ``ck_fab`` cycles after a core reset ends can open the link for one core cycle, in which
+       an event word can be loaded and then lost. No request can start in that cycle.
+     - minor
+     - None in this release, which mends the two faults that it was asked for. It is listed in the
+       release notes as not covered.
+     - none
