@@ -256,21 +256,41 @@ register port, because the fix lengthens the read path of ``ahb_hrdata[0]`` and 
 and adds loads to some inputs, so time the SoC with the models of 1.3 (``views/icic_eco1_*.lib``,
 written by ``make views`` into ``build/fix/views/``). ``views/icic_*.lib`` stay those of 1.2.
 
-The fix takes 22 spare cells, all in the two lowest gap clusters, which leaves 986:
+The fix takes 22 spare cells, all in the two lowest gap clusters. ``gap_0`` keeps a BUFx2, a BUFx4,
+an XOR2, an XNOR2, an HB4xp67, one ``ck_fab`` register and one ``ck_core`` register, so a later fix in
+the register file should start from ``gap_1``. ``make fix-spares`` lists the spares that a layout
+uses.
+
+Metal revision 1.4
+------------------
+
+Release 1.4 is the block's second metal revision, on the layout of release 1.3. It mends the flush
+behind a first sample that waits in the sample port's buffer and bounds the fabric-to-core crossing
+by 357 ps, as the release notes describe. The base layers, the outline, the ports, the pins and their
+order, and the masks of M5 to M7 and V4 to V6 are those of 1.3 and 1.2, and only M2 to M4 and V1 to
+V3 change against 1.3, so a chip built with 1.3's masks takes 1.4 by a new set of those six masks.
+``make fix2-masks`` compares the GDS of 1.3 and 1.4 layer by layer. ID reads 0x1C1C0101 as in 1.3,
+so software cannot tell the two apart by ID. Release 1.4 is signed off at commit ed41179, whose
+release run gave SIGNOFF PASS for the second fix's layout.
+
+The abstract LEF of 1.4 equals that of 1.3. Time the SoC with the models of 1.4
+(``views/icic_eco2_*.lib``, written by ``make views`` into ``build/fix2/views/``). No number in them
+differs from 1.3's by more than 1.9 ps.
+
+The second fix takes 23 spare cells in the band clusters beside the sample and path inputs, which
+leaves 963 in all:
 
 ==============  ==========  ==========  ===============  ===============
 Cluster         Gates used  Gates left  Registers used   Registers left
 ==============  ==========  ==========  ===============  ===============
+``band_0_1``    18          8           2 (``ck_core``)  0
+``band_0_2``    3           23          0                2
 ``gap_0``       20          5           1 (``ck_fab``)   2
 ``gap_1``       0           25          1 (``ck_fab``)   2
 ``gap_2``       0           25          0                3
-``band_C_R``    0           26 each     0                2 each
-All 36          20          913         2                73
+other bands     0           26 each     0                2 each
+All 36          41          892         4                71
 ==============  ==========  ==========  ===============  ===============
-
-``gap_0`` keeps a BUFx2, a BUFx4, an XOR2, an XNOR2, an HB4xp67, one ``ck_fab`` register and one
-``ck_core`` register, so a second fix in the register file should start from ``gap_1``.
-``make fix-spares`` lists the spares that a layout uses.
 
 Estimates
 ---------

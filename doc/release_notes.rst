@@ -5,6 +5,67 @@ Each release of Skrymir-ICIC is named by its commit, because no release is tagge
 The newest release comes first. Every figure below names the run that gave it, by its commit and
 its record under ``runs/``.
 
+Release 1.4
+-----------
+
+Release 1.4 is the block's second metal revision, made in M2 to M4 and V1 to V3 alone on the layout
+of release 1.3 and wired from the spare cells that 1.3 left. It mends two faults of 1.3. A FLUSH
+written while the first sample of a symbol waited in the sample port's input buffer, behind an
+incomplete list or with no slot free, ended the stream one symbol early: that symbol was never
+processed and its neighbour was fitted without its next list. The block now counts such a sample as
+accepted from its transfer and holds the flush until its symbol begins. A fabric reset could raise a
+request that software never wrote, because the constraints let the core link's toggles and the
+fabric's down flag arrive up to a core period apart. The paths from ``ck_fab`` into the core link's
+first stages are now bounded by 357 ps, half a core period, in every mode and in the flow, and the
+routed paths take 123.5 to 136.6 ps. The interface describes the flush in Samples and Streams, and
+the specification the bound. ID still reads 0x1C1C0101, so software cannot tell 1.4 from 1.3 by ID.
+The RTL and scripts of 1.2 and the fix of 1.3 do not change: ``eco/fix2/`` holds the RTL, constraint,
+bench and unit bench changes as patches that ``make`` applies after those of 1.3, and
+``flow/fix2.tcl`` wires the change on the routed database of 1.3 as ``make`` rebuilds it. The change
+was reviewed before its release (DR-46 to DR-54), and ``runs/metal_fix2.rst`` records the runs.
+
+Release 1.4 is commit ed41179 and is signed off for its own level. In its release run, ``make signoff
+SIGNOFF_LEVELS=icic_eco2 SIGNOFF_FLAGS=--release`` from a clean checkout with the default build
+folder gave SIGNOFF PASS with nothing open for ``icic_eco2`` (the second fix's layout, ``frozen``
+against 1.3 included), and the project's own checks passed on that layout; ``make views`` then
+rebuilt the committed views of all three releases equal, 15 of 15. The levels of 1.2 and 1.3 were not judged again. Their RTL,
+constraints and configurations are unchanged, and their final DEFs, rebuilt by the scripts of 1.4,
+equal those of the previous scripts byte for byte. Sign-off's DRC judges a draw of 315 of the die's 1,575 windows:
+the release run's draw took 10 of the 20 windows that hold the new wires, DRC runs with seeds 9, 7
+and 13 took nine more and passed, and one window was not judged. To build it again, clone the repository, ``git checkout ed41179``,
+and run that command and then ``make views``.
+
+=============================================  ===========================================
+Item                                           Release 1.4
+=============================================  ===========================================
+Cells added, removed, resized, moved           0, 0, 0, 0 against 1.3 (sign-off's ``frozen``)
+Spare cells used                               23 of the 986 that 1.3 left: 21 gates and 2
+                                               registers of ``band_0_1`` and ``band_0_2``
+Masks changed against 1.3                      M2, M3, M4, V1, V2, V3
+Masks held                                     every base layer, M1, M5 to M7, V0, V4 to V6
+Nets routed again                              38, on M2 to M4
+New paths, worst setup at SS, hold at FF       33.0 ps, 65.1 ps
+Fabric-to-core first stages, slowest           136.6 ps against 357 ps
+Block setup at SS, hold at FF                  +18.6 ps, +13.8 ps
+Power, static drop on VDD and VSS              156.1 mW, 1.87% and 1.86%, as 1.3
+Patched bench on the fix's netlist             24 of 24 (sign-off's ``gatesim``)
+=============================================  ===========================================
+
+The release hands over the same files as 1.3, written from the second fix's final layout into
+``build/fix2/views/`` by ``make views``. The LEF equals that of 1.3, and the LEF and the four Liberty
+files are committed as ``views/icic_eco2.lef`` and ``views/icic_eco2_*.lib``. No number in the
+Liberty models differs from 1.3's by more than 1.9 ps, and the SoC may take either.
+
+Release 1.4 does not cover the following:
+
+* The core link uses its down flags without the extra cycle that its toggles wait (DR-54), so a
+  fabric reset in the few ``ck_fab`` cycles after a core reset ends can open the link for one core
+  cycle and lose an event word.
+* The top-level bench flushes behind a first sample queued for a slot and one queued for a list. A
+  first sample queued in the skid register and a flush on the edge of a first sample's transfer are
+  simulated only by the flush unit bench, at the ports of the sample and path inputs. A flush in the
+  cycle of a start and a first sample queued for a slot and a list at once are not simulated.
+
 Release 1.3
 -----------
 

@@ -485,12 +485,14 @@ fix's final netlist is proved equal to a synthesis of the patched RTL. The chang
 Sign-off
 --------
 
-Release 1.3, commit 770416e, is signed off. Its release run gave SIGNOFF PASS for the fix's layout,
+Release 1.4, commit ed41179, is signed off for its own level. Its release run gave SIGNOFF PASS for
+the second fix's layout, with the ``frozen`` check against the final layout of 1.3, and the
+project's own checks passed on it. Release 1.3, commit 770416e, is signed off. Its release run gave SIGNOFF PASS for the fix's layout,
 with the ``frozen`` check against the final layout of 1.2, and again for 1.2's layout, and the
 project's own checks passed on both. Release 1.2 is signed off at commit 0c35406. The release run
 of the sign-off command on that commit's final layout, rebuilt from a clean checkout with the
 default build folder, passed every check with nothing open, with the spare cells and decap in the
 layout, and the project's own checks passed on the same layout, the spare and decap figures of this
 specification among them. The runs and their figures are in the run records
-(``runs/metal_fix.rst`` for release 1.3, ``runs/spare_cells.rst`` for release 1.2,
+(``runs/metal_fix2.rst`` for release 1.4, ``runs/metal_fix.rst`` for release 1.3, ``runs/spare_cells.rst`` for release 1.2,
 ``runs/sram_clock_gates.rst`` for release 1.1 and ``runs/signoff_head.rst`` for release 1.0.1).

@@ -37,3 +37,7 @@ release_0c35406,4c81b6a,gds,86388,14392,18.7,0.0,13.8,0,0,spare_cells.rst
 fix_first_route,4c81b6a+eco,fix,86388,14392,18.1,0.0,13.8,0,0,metal_fix.rst
 fix_hold_cell_3d081a8,4c81b6a+eco,fix,86388,14392,18.7,0.0,13.8,0,0,metal_fix.rst
 release_770416e,4c81b6a+eco,fix,86388,14392,18.7,0.0,13.8,0,0,metal_fix.rst
+fix2_one_flag,4c81b6a+eco+eco2,fix,86388,14392,,,,0,0,metal_fix2.rst
+fix2_nearest_copies,4c81b6a+eco+eco2,fix,86388,14392,-25.3,,,0,0,metal_fix2.rst
+fix2_fewest_stages,4c81b6a+eco+eco2,fix,86388,14392,-0.3,,13.8,0,0,metal_fix2.rst
+release_ed41179,4c81b6a+eco+eco2,fix,86388,14392,18.6,0.0,13.8,0,0,metal_fix2.rst
